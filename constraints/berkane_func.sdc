@@ -31,22 +31,32 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 
 # BOARD
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+# The D-PHY's lanes, bias resistor and analog supplies reach the macro through analog pads and
+# are not driven or loaded by logic, so they get no board driver or load.
+set board_inputs {}
+foreach port [all_inputs] {
+    if {![string match dphy_* [get_full_name $port]]} {
+        lappend board_inputs $port
+    }
+}
+set board_outputs {}
+foreach port [all_outputs] {
+    if {![string match dphy_* [get_full_name $port]]} {
+        lappend board_outputs $port
+    }
+}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
+set_load 10.0 $board_outputs
 
 # DESIGN RULES
 set_max_fanout 8 [current_design]
 
-# PORT BUDGETS
-# Budgets count from the mean clock arrival at the port registers once the tree is built.
-set helpers [expr {[info exists ::env(SDC_HELPERS)] ? $::env(SDC_HELPERS) : "/opt/signoff/sdc.tcl"}]
-source $helpers
-
 # SPI, MODE 0
+# The budgets count from the SCK edge at its pin, as the host sees them.
 # MOSI and chip select are set up 10 ns before the rising SCK edge and held 5 ns after it.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}[at_mean_arrival clk_spi] -max 40.0 $spi_inputs
-set_input_delay {*}[at_mean_arrival clk_spi] -min 5.0 $spi_inputs
+set_input_delay -clock clk_spi -max 40.0 $spi_inputs
+set_input_delay -clock clk_spi -min 5.0 $spi_inputs
 
 # Chip select falls at least 10 ns before the first rising SCK edge of a frame, and SCK idles low
 # before it, so the falling-edge flops first see their clear released at the falling edge after that.
@@ -54,8 +64,8 @@ set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -fall_to [get_clocks clk
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -fall_to [get_clocks clk_spi]
 
 # MISO leaves on the falling edge and is sampled 10 ns before the next rising edge.
-set_output_delay {*}[at_mean_arrival clk_spi] -max 10.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival clk_spi] -min 0.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -max 10.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # VIDEO OUTPUT, DDR
 # Data and valids must switch within 1.0 ns of either edge of vid_clk at the pins. Each edge is

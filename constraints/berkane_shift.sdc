@@ -25,23 +25,32 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 
 # BOARD
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+# The D-PHY's lanes, bias resistor and analog supplies reach the macro through analog pads and
+# are not driven or loaded by logic, so they get no board driver or load.
+set board_inputs {}
+foreach port [all_inputs] {
+    if {![string match dphy_* [get_full_name $port]]} {
+        lappend board_inputs $port
+    }
+}
+set board_outputs {}
+foreach port [all_outputs] {
+    if {![string match dphy_* [get_full_name $port]]} {
+        lappend board_outputs $port
+    }
+}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
+set_load 10.0 $board_outputs
 
 # DESIGN RULES
 set_max_fanout 8 [current_design]
 
-# PORT BUDGETS
-# Budgets count from the mean clock arrival at the port registers once the tree is built.
-set helpers [expr {[info exists ::env(SDC_HELPERS)] ? $::env(SDC_HELPERS) : "/opt/signoff/sdc.tcl"}]
-source $helpers
-
 # SCAN CHAINS
-# Scan inputs settle by mid-cycle and are held 2 ns after the edge, and scan outputs leave within 12 ns.
-set_input_delay {*}[at_mean_arrival clk_core] -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk_core] -min 2.0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -max 28.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports {scan_out[*]}]
+# Scan inputs settle by mid-cycle and are held 2 ns after the clock edge at its pin, and scan outputs leave within 12 ns of it.
+set_input_delay -clock clk_core -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -min 2.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_core -max 28.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PINS
 # Nothing on them is read while the chains shift, so they are only kept from taking longer than an asynchronous pin.

@@ -43,6 +43,49 @@ reason = "scan flops, chains and lockup latches are added by the layout flow"
 name = ["dphy_*"]
 reason = "the D-PHY's lanes, bias resistor and analog supply pass the pads to the macro untimed"
 
+# The output pads' Liberty limits (1.2 ns, 2.1 to 2.6 pF) lie below the 10 pF board load, which
+# their delay tables reach.
+[[timing.macro_pin]]
+name = ["u_pad_irq/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad", "u_pad_vid_data_0/pad", "u_pad_vid_data_1/pad", "u_pad_vid_data_2/pad", "u_pad_vid_data_3/pad", "u_pad_vid_data_4/pad", "u_pad_vid_data_5/pad", "u_pad_vid_data_6/pad", "u_pad_vid_data_7/pad", "u_pad_vid_data_8/pad", "u_pad_vid_data_9/pad", "u_pad_vid_data_10/pad", "u_pad_vid_data_11/pad", "u_pad_vid_clk/pad", "u_pad_vid_fval/pad", "u_pad_vid_lval/pad"]
+reason = "the pads' outer pins drive the board's 10 pF, inside their tables' range and above their stated limits"
+
+# CROSSINGS
+# The SPI frame logic is cleared by the chip reset and by chip select. Released by the reset
+# while chip select is high, the clear stays on until chip select falls, at least 10 ns before
+# the first SCK edge, and SCK does not run while the chip is held in reset.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.shift_out", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.frame_addr", "u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.read_frame"]
+reason = "the SPI clear is released by chip select, which is timed against SCK; the reset alone releases nothing while SCK idles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_reg_file.control_bits"]
+to = ["u_core.u_reset_config.sync_stage1", "u_core.u_reset_config.sync_stage2", "u_core.u_reset_core.sync_stage1", "u_core.u_reset_core.sync_stage2", "u_core.u_reset_byte.sync_stage1", "u_core.u_reset_byte.sync_stage2", "u_core.u_reset_input.sync_stage1", "u_core.u_reset_input.sync_stage2", "u_core.u_reset_host.sync_stage1", "u_core.u_reset_host.sync_stage2", "u_core.u_reset_output.sync_stage1", "u_core.u_reset_output.sync_stage2", "u_core.u_reset_spi.sync_stage1", "u_core.u_reset_spi.sync_stage2"]
+reason = "the chip reset and the CONTROL reset bits assert each domain reset directly, and each domain releases it through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_csi_rx.event_toggle", "u_core.u_input_fifo.u_gray_fifo.rd_gray", "u_core.u_input_fifo.u_gray_fifo.wr_gray", "u_core.u_output_fifo.u_gray_fifo.rd_gray", "u_core.u_output_fifo.u_gray_fifo.wr_gray", "u_core.u_reg_file.control_bits", "u_core.u_spi_slave.req_toggle", "u_core.u_reset_host.sync_stage2"]
+reason = "Gray FIFO pointers, the receiver's event toggles, the SPI request toggle, the receiver enable and the host domain's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_input_fifo.u_gray_fifo.storage", "u_core.u_output_fifo.u_gray_fifo.storage"]
+reason = "FIFO words are read only behind the synchronized write pointer, so a word is stable for two read clocks before it is used"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_write", "u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata"]
+reason = "the request's kind, address and data are held from the request toggle to the next frame and loaded after the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reg_file.rdata"]
+to = ["u_core.u_spi_slave.shift_out"]
+reason = "the register file settles the read data within a few core clocks of the synchronized request, and SCK loads it eight clocks (400 ns) after the request; the testbench reads every table back over SPI"
+
 # PAD LIBRARIES
 [[corner]]
 name = "slow_1p08V_125C"
