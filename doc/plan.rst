@@ -518,9 +518,8 @@ Floorplan
 ---------
 
 The L-shaped core is derived from the twelve SRAM strips, two channels of cells and the D-PHY
-in the southwest corner. The numbers below are sized from the synthesized cell area at
-LANES = 2. They are estimates until RTL freeze, when the cell area is taken again (see
-Utilization).
+in the southwest corner. The numbers below are sized from the synthesized cell area of the
+frozen RTL at LANES = 2 (see Utilization), and the die and core box are fixed with them.
 
 .. code-block:: text
 

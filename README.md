@@ -51,8 +51,16 @@ Open: the output window of the video pins, which the kit's pads cannot meet with
 uncertainty and derates (see [runs/output_window.rst](runs/output_window.rst)); two column-sum
 read paths 0.126 ns short; the crossing list, pad pin limits, port budgets after the clock tree,
 bond pad views, pad pins on TopMetal2, fill density and bond-pad vias, all in
-[runs/first_signoff.rst](runs/first_signoff.rst). RTL is not frozen. Every known miss stands in
+[runs/first_signoff.rst](runs/first_signoff.rst). Every known miss stands in
 [signoff/pending](signoff/pending) with its figure.
+
+## RTL freeze
+
+The RTL is frozen as of commit `79c7ffe`. Its synthesized standard-cell area (1.076 mm2 at
+LANES 2) and the twelve SRAMs fill the L to 52.1% at the start of placement, and this fixes the
+floorplan: a core box of 2800 x 2313 um in a die of 3520 x 3033 um (10,676,160 um2), derived in
+the plan's Floorplan section. From here on an RTL change needs a reason from a sign-off report,
+a review finding or a failing test, named in its commit message.
 
 ## Use
 
