@@ -46,7 +46,12 @@ if {[llength $hemmed] > 0} {
 # Extraction finds a few long nets over their slew or load limit that the estimates missed, so the
 # design rules are repaired before setup and hold.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# No repair moves the video pins' window, which the pads and the clock spine set, so setup repair
+# leaves those paths out and works on the rest.
+set video_pads [get_pins {u_pad_vid_data_*/c2p u_pad_vid_fval/c2p u_pad_vid_lval/c2p}]
+set_false_path -setup -through $video_pads
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_path_exceptions -setup -through $video_pads
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement

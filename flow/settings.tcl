@@ -91,7 +91,7 @@ proc write_stage {name} {
   write_def $::flow_dir/$name.def
 }
 
-# Both modes' constraints once the clock tree exists. The shift mode is timed at both corners
+# Both modes' constraints once the clock tree exists, with propagated clocks. The shift mode is timed at both corners
 # beside the functional one, so that repairs see the scan paths too.
 proc read_constraints {} {
   set ::clock_tree_built 1
@@ -99,7 +99,10 @@ proc read_constraints {} {
   read_sdc -mode shift $::shift_sdc_file
   define_scene shift_slow -mode shift -liberty $::slow_libs
   define_scene shift_fast -mode shift -liberty $::fast_libs
-  set_mode func
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Detailed route, then a few rounds of diodes and routing again while antenna violations remain,
@@ -223,7 +226,7 @@ set antenna_rounds 3
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-set eco_setup_margin 0.0
+set eco_setup_margin 1.1                   ;# sign-off's maximum-RC extraction reads long nets up to 0.9 ns slower
 set eco_hold_margin 0.1
 
 # TOOL OPTIONS
