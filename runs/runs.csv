@@ -10,3 +10,6 @@ place-3,a0407c3,placement,2,60138,1309068,0.794,0,,0,,52.1,same as place-2 with 
 cov-1,51d7862,coverage,2,,,,,,,,,sign-off coverage of all ten bench runs: lines 99.4% (1014 of 1020), branches 98.3% (471 of 479)
 ci-2,d605cd4,ci,2,,,,,,,,,clean-clone make ci passed in 324 s; mutants 27 of 30 and 19 of 20 caught; bench 10 runs pass
 signoff-1,0706e41,signoff,2,60101,1361000,-0.740,,-0.071,0,15478,62.7,full sign-off: 21 checks pass; IR 1.16% VDD 1.11% VSS; power 111.8 mW; LVS clean; DRC density and pad markers; vid window and two colsum paths -0.126 ns
+partial-1,d755176,signoff --only,2,60101,,-0.740,,-0.191,,,,signoff-1 layout with pin-edge port budgets; crossings electrical sdc pass; scan_in hold -0.191 shift slow; core setup -0.126
+partial-2,d755176+,signoff --only,2,60101,,-0.741,,-0.078,,,,ECO setup margin 0.9 and propagated clocks (flow edits not committed at that margin); core setup -0.0002 on one column-sum path; shift hold met
+partial-3,5e55118,signoff --only,2,60101,,-0.741,,-0.078,,,,ECO setup margin 1.1; core setup +0.159 slow; only the video window misses (-0.741 setup; -0.078 hold)

@@ -19,9 +19,9 @@ The design is not signed off. Figures come from the runs named, all at LANES 2, 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 3% uncertainty | setup slack >= 0 at 8.695 ns | -0.126 ns on two column-sum read paths, every other core path met | signoff-1 |
-| hold, every mode and corner | >= 0 | met except the video pins (-0.07 ns) | signoff-1 |
-| output window at the pins | within 1.0 ns of vid_clk | -0.74 ns setup, -0.07 ns hold (slow) | signoff-1 |
+| core clock, slow corner, 5% OCV, 3% uncertainty | setup slack >= 0 at 8.695 ns | +0.159 ns | partial-3 |
+| hold, every mode and corner | >= 0 | met except the video pins (-0.078 ns) | partial-3 |
+| output window at the pins | within 1.0 ns of vid_clk | -0.741 ns setup, -0.078 ns hold (slow) | partial-3 |
 | pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | signoff-1 bench, test=workload |
 | lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | signoff-1 |
 | cells | about 31,000 planned, at most 62,000 | 60,101 (55,876 logic) | signoff-1 |
@@ -47,11 +47,15 @@ to the RTL.
 A first full pass reached GDS and a full sign-off run (run signoff-1): 21 checks pass,
 among them gate-level simulation, equivalence, LVS, IR drop and power.
 
+Since then the port budgets, crossing list and pad pin limits pass, and every path of both
+modes meets setup and hold except the video window (partial runs, in
+[runs/port_budgets_and_closure.rst](runs/port_budgets_and_closure.rst)). DRC, LVS, IR drop and
+power were not run again on that layout.
+
 Open: the output window of the video pins, which the kit's pads cannot meet with the specified
-uncertainty and derates (see [runs/output_window.rst](runs/output_window.rst)); two column-sum
-read paths 0.126 ns short; the crossing list, pad pin limits, port budgets after the clock tree,
-bond pad views, pad pins on TopMetal2, fill density and bond-pad vias, all in
-[runs/first_signoff.rst](runs/first_signoff.rst). Every known miss stands in
+uncertainty and derates (see [runs/output_window.rst](runs/output_window.rst)); bond pad views,
+pad ports on the bond pads' TopMetal2, fill density and bond-pad vias, described in
+[runs/first_signoff.rst](runs/first_signoff.rst); a full sign-off run on the current layout. Every known miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## RTL freeze
