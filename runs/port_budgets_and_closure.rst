@@ -55,5 +55,8 @@ the output window.
 
 Not run on the partial-3 layout: the checks outside slack, electrical, sdc, crossings, clocks,
 constrained and exceptions. In particular DRC, LVS, IR drop, power, routing and the gate-level
-runs were last run in signoff-1, on the layout before these ECO changes. The bond pad views,
-the fill for Activ and poly density and the bond-pad via markers are not done.
+runs were last run in signoff-1, on the layout before these ECO changes. The fill for Activ and
+poly density and the bond-pad via markers are not done.
+
+The kit's bond pad then got generated Liberty views and a model with one input pin, as its LEF
+has it by default. Partial-4 passes the macro and structure checks with them.

@@ -13,3 +13,4 @@ signoff-1,0706e41,signoff,2,60101,1361000,-0.740,,-0.071,0,15478,62.7,full sign-
 partial-1,d755176,signoff --only,2,60101,,-0.740,,-0.191,,,,signoff-1 layout with pin-edge port budgets; crossings electrical sdc pass; scan_in hold -0.191 shift slow; core setup -0.126
 partial-2,d755176+,signoff --only,2,60101,,-0.741,,-0.078,,,,ECO setup margin 0.9 and propagated clocks (flow edits not committed at that margin); core setup -0.0002 on one column-sum path; shift hold met
 partial-3,5e55118,signoff --only,2,60101,,-0.741,,-0.078,,,,ECO setup margin 1.1; core setup +0.159 slow; only the video window misses (-0.741 setup; -0.078 hold)
+partial-4,000b3cc,signoff --only,2,60101,,,,,,,,bond pad Liberty views and model; macros and structure pass on the partial-3 layout

@@ -7,10 +7,10 @@ the host on a DDR port with a forwarded clock. Twelve 512 x 64 SRAMs hold eight 
 four column-sum stores; the D-PHY receiver is a black box in the southwest corner of an L-shaped
 core inside a 68-pad ring. The chip is signed off flat as the level `berkane`.
 
-<img src="runs/chip.png" width="400" alt="routed chip, run signoff-1">
+<img src="runs/chip.png" width="400" alt="routed chip, run partial-3">
 
-*Routed chip of run signoff-1: the D-PHY in the southwest corner, four rows of three SRAM
-strips, channel 2 full of the filter's lanes.*
+*Routed chip of run partial-3: the D-PHY in the southwest corner, four rows of three SRAM
+strips, channel 2 full of the filter's lanes, and the southeast region mostly filler.*
 
 ## Targets and results
 
@@ -47,14 +47,14 @@ to the RTL.
 A first full pass reached GDS and a full sign-off run (run signoff-1): 21 checks pass,
 among them gate-level simulation, equivalence, LVS, IR drop and power.
 
-Since then the port budgets, crossing list and pad pin limits pass, and every path of both
+Since then the port budgets, crossing list, pad pin limits and bond pad views pass, and every path of both
 modes meets setup and hold except the video window (partial runs, in
 [runs/port_budgets_and_closure.rst](runs/port_budgets_and_closure.rst)). DRC, LVS, IR drop and
 power were not run again on that layout.
 
 Open: the output window of the video pins, which the kit's pads cannot meet with the specified
-uncertainty and derates (see [runs/output_window.rst](runs/output_window.rst)); bond pad views,
-pad ports on the bond pads' TopMetal2, fill density and bond-pad vias, described in
+uncertainty and derates (see [runs/output_window.rst](runs/output_window.rst)); pad ports on
+the bond pads' TopMetal2, fill density and bond-pad vias, described in
 [runs/first_signoff.rst](runs/first_signoff.rst); a full sign-off run on the current layout. Every known miss stands in
 [signoff/pending](signoff/pending) with its figure.
 
