@@ -39,7 +39,7 @@ close $source
 # A netlist from layout carries bond pads, which have no Liberty and only join a pad to its port,
 # and scan chains whose last flops drive the scan_out pads. Scan is compared in functional mode:
 # scan_en is held at 0 and the scan_out pads get the constant 0 that the RTL gives them.
-regsub -all {\n *bondpad_[A-Za-z0-9_]+ +[^;]*;} $text "" text
+regsub -all {\n *berkane_bondpad_[A-Za-z0-9_]+ +[^;]*;} $text "" text
 foreach pad [regexp -all -inline {u_pad_scan_out_[0-9]+} $text] {
     regsub "($pad +\\(\\.c2p\\()\[^)\]*\\)" $text "\\11'b0)" text
 }
