@@ -8,15 +8,18 @@ LAYOUT_DEF ?= $(LAYOUT_DB:.odb=.def)
 CLOCK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.odb))
 IR_DIR ?= $(SIGNOFF_OUT)/berkane/ir
 
-.PHONY: checks scan-check scan-check-bad reset-check reset-check-bad byte-clock-check byte-clock-check-bad \
+.PHONY: checks checks-bad scan-check scan-check-bad reset-check reset-check-bad byte-clock-check byte-clock-check-bad \
 	pad-em-check pad-em-check-bad
 
 checks: floorplan-check scan-check reset-check byte-clock-check pad-em-check
 
+# Each check on a bad input, which it must fail.
+checks-bad: floorplan-check-bad scan-check-bad reset-check-bad byte-clock-check-bad pad-em-check-bad
+
 # SCAN SHIFT
 write_netlist = mkdir -p $(CHECK_DIR) && CHECK_DB=$(LAYOUT_DB) CHECK_NETLIST=$(1) $(PNR) -exit checks/write_netlist.tcl \
 	> $(CHECK_DIR)/write_netlist.log 2>&1 || (tail -20 $(CHECK_DIR)/write_netlist.log; exit 1)
-scan_shift = $(SIM) $(SIM_OPTIONS) $(SIM_TOP) scan_shift_tb -f checks/models.f checks/bondpad_70x70.v $(1) \
+scan_shift = $(SIM) $(SIM_OPTIONS) $(SIM_TOP) scan_shift_tb -f checks/models.f views/bondpad/berkane_bondpad_70.v $(1) \
 	checks/scan_shift_tb.sv -f $(2) > $(3) 2>&1
 
 scan-check: $(LAYOUT_DB)
@@ -76,7 +79,7 @@ byte-clock-check-bad:
 # SUPPLY PADS
 pad_em = mkdir -p $(CHECK_DIR) && python3 checks/pad_em_check.py --def $(LAYOUT_DEF) --map-dir $(IR_DIR) \
 	--tech-lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
-	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(1) > $(2) 2>&1
+	--lef views/bondpad/berkane_bondpad_70.lef $(1) > $(2) 2>&1
 
 pad-em-check:
 	$(call pad_em,,$(CHECK_DIR)/pad_em.log); status=$$?; cat $(CHECK_DIR)/pad_em.log; exit $$status

@@ -230,7 +230,7 @@ foreach edge {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     lappend pad_names [$inst getName]
   }
 }
-place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $pad_names
+place_bondpad -bond berkane_bondpad_70 -offset [list 5.0 [expr {-$bond_pad_size}]] $pad_names
 remove_io_rows
 
 write_stage floorplan

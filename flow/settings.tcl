@@ -20,7 +20,7 @@ set lef_files [list \
   $platform_dir/lef/sg13g2_tech.lef \
   $platform_dir/lef/sg13g2_stdcell.lef \
   $platform_dir/lef/sg13g2_io.lef \
-  $platform_dir/lef/bondpad_70x70.lef \
+  [file normalize views/bondpad/berkane_bondpad_70.lef] \
   $platform_dir/lef/$sram_master.lef \
   $dphy_lef]
 

@@ -19,10 +19,12 @@ sdc = ["constraints/berkane_shift.sdc"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-lib = { slow = "views/bondpad_70x70/bondpad_70x70_slow_1p08V_125C.lib", typical = "views/bondpad_70x70/bondpad_70x70_typ_1p20V_25C.lib", fast = "views/bondpad_70x70/bondpad_70x70_fast_1p32V_m40C.lib" }
-model = ["views/bondpad_70x70/bondpad_70x70.v"]
+name = "berkane_bondpad_70"
+lef = "views/bondpad/berkane_bondpad_70.lef"
+gds = "views/bondpad/berkane_bondpad_70.gds"
+netlist = "views/bondpad/berkane_bondpad_70.cdl"
+lib = { slow = "views/bondpad/berkane_bondpad_70_slow_1p08V_125C.lib", typical = "views/bondpad/berkane_bondpad_70_typ_1p20V_25C.lib", fast = "views/bondpad/berkane_bondpad_70_fast_1p32V_m40C.lib" }
+model = ["views/bondpad/berkane_bondpad_70.v"]
 
 [[macro]]
 name = "sg13g2_IOPad*"
