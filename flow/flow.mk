@@ -62,26 +62,30 @@ $(FLOW_DIR)/eco.odb: flow/eco.tcl $(FLOW_DIR)/route.odb
 	$(call stage,eco)
 
 # CHIP GDS
-# The routed DEF is merged with the kit's cell, pad, bond pad and SRAM layouts, then the kit's
-# own scripts add the seal ring and the metal fill. Their fill of Activ and poly does not end on
-# a die of this size, so it is left out here. The seal ring cell takes its width along y, so the
-# die's height goes in as its width.
+# The routed DEF is merged with the kit's cell, pad and SRAM layouts and the project's bond pad, then
+# the kit's own scripts add the seal ring and the TopMetal fill. The rest of the fill comes from
+# flow/fill.py: the kit's Activ and poly fill does not end on a die of this size, and its metal fill
+# leaves Metal2 under the global minimum once the PHY is kept free. The seal ring cell takes its
+# width along y, so the die's height goes in as its width.
 KLAYOUT ?= klayout
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+BONDPAD_VIEWS = views/bondpad/berkane_bondpad_70.lef views/bondpad/berkane_bondpad_70.gds
 die_size = $(shell awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit }' $(1))
 
 gds: $(FLOW_DIR)/berkane_chip.gds
-$(FLOW_DIR)/berkane_chip.gds: flow/gds_merge.py $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/berkane_chip.gds: flow/gds_merge.py flow/fill.py $(BONDPAD_VIEWS) $(FLOW_DIR)/eco.odb
 	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/eco.def -rd output=$(FLOW_DIR)/merged.gds \
 		> $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
 		-rd width=$(word 2,$(call die_size,$(FLOW_DIR)/eco.def)) -rd height=$(word 1,$(call die_size,$(FLOW_DIR)/eco.def)) \
 		-rd input=$(FLOW_DIR)/merged.gds -rd output=$(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/gds.log; exit 1)
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ $(FLOW_DIR)/sealed.gds \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(FLOW_DIR)/topmetal_filled.gds \
+		$(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+	$(KLAYOUT) -zz -r flow/fill.py -rd input=$(FLOW_DIR)/topmetal_filled.gds -rd output=$@ \
 		>> $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
-	rm -f $(FLOW_DIR)/merged.gds $(FLOW_DIR)/sealed.gds
+	rm -f $(FLOW_DIR)/merged.gds $(FLOW_DIR)/sealed.gds $(FLOW_DIR)/topmetal_filled.gds
 
 # The routed chip's picture is drawn from the final DEF like the placed one.
 chip-picture: $(FLOW_DIR)/chip.png

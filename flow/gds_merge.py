@@ -13,6 +13,7 @@ if not def_file or not output:
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 dphy_lef = os.path.abspath(os.environ.get("DPHY_LEF", "views/dphy_rx/dphy_rx.lef"))
+bondpad = os.path.abspath("views/bondpad/berkane_bondpad_70")
 
 # TECHNOLOGY
 # The kit's layer map puts routing and pins on drawing (datatype 0) and pins also on datatype 2.
@@ -27,18 +28,18 @@ lefdef.lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
     os.path.join(platform, "lef", "sg13g2_io.lef"),
-    os.path.join(platform, "lef", "bondpad_70x70.lef"),
+    bondpad + ".lef",
     os.path.join(platform, "lef", sram + ".lef"),
     dphy_lef,
 ]
 
 # CELL LAYOUTS
-# Cells, pads, bond pads and SRAMs come from the kit's GDS. The PHY has none and stays a black
-# box with its LEF pins.
+# Cells, pads and SRAMs come from the kit's GDS and the bond pads from the project's own. The PHY
+# has none and stays a black box with its LEF pins.
 lefdef.macro_layout_files = [
     os.path.join(platform, "gds", "sg13g2_stdcell.gds"),
     os.path.join(platform, "gds", "sg13g2_io.gds"),
-    os.path.join(platform, "gds", "bondpad_70x70.gds"),
+    bondpad + ".gds",
     os.path.join(platform, "gds", sram + ".gds"),
 ]
 lefdef.macro_resolution_mode = 0
@@ -68,6 +69,15 @@ for index in top.each_child_cell():
 if missing:
     print("cells without layout: " + " ".join(sorted(missing)[:20]))
     sys.exit(1)
+
+# PHY KEEP-OUT
+# Nothing may be drawn over the PHY, so its outline and 25 um around it carry the kit's NoMetFiller
+# layer, which the kit's metal fill leaves free.
+phy_margin = 25.0
+no_metal_fill = layout.layer(160, 0)
+for instance in top.each_inst():
+    if instance.cell.name == "dphy_rx":
+        top.shapes(no_metal_fill).insert(instance.dbbox().enlarged(phy_margin, phy_margin))
 
 layout.write(output)
 print(f"wrote {output}: top {top.name}, {layout.cells()} cells")
