@@ -34,8 +34,12 @@ function:
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early
 
-signoff:
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/berkane
+# The whole sign-off: the layout from a clean checkout to GDS, the sign-off command, then the
+# project's own checks, whose pad check reads the sign-off run's current map. Every check runs even
+# where an earlier one fails; the target fails if any did.
+signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png
+	status=0; $(SIGNOFF) -j 12 --out $(SIGNOFF_OUT)/berkane || status=1; \
+	$(MAKE) -k checks checks-bad || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check function place floorplan-check floorplan-check-bad equiv-place early
