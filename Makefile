@@ -38,8 +38,10 @@ early: $(FLOW_DIR)/place.def
 # project's own checks, whose pad check reads the sign-off run's current map. Every check runs even
 # where an earlier one fails; the target fails if any did.
 signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png
-	status=0; $(SIGNOFF) -j 12 --out $(SIGNOFF_OUT)/berkane || status=1; \
-	$(MAKE) -k checks checks-bad || status=1; exit $$status
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) -j 12 --out $(SIGNOFF_OUT)/berkane; echo $$? > $(SIGNOFF_OUT)/berkane.exit
+	$(MAKE) -k checks checks-bad
+	exit $$(cat $(SIGNOFF_OUT)/berkane.exit)
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check function place floorplan-check floorplan-check-bad equiv-place early
