@@ -1,12 +1,3 @@
-"""Activ, poly and Metal1 to Metal5 fill for the chip's GDS, after the seal ring and the kit's
-TopMetal fill.
-
-Activ and GatPoly go in as stripes, in tiles, wherever no placed cell, pad opening, PHY keep-out
-or front-end shape is near; Metal1 to Metal5 go in as squares of three sizes, largest first,
-keeping the kit's fill spacings to metal and TRANS and leaving the PHY and 25 um around it free.
-The script prints the global density of each layer and the range over the kit's 800 um windows.
-"""
-
 import math
 import sys
 import time

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""The chip's bond pad: a 70 um TopMetal2 plate with its opening, and its LEF, Liberty, model and
-netlist. It replaces the kit's bond pad, whose TopVia2 array under the opening breaks the kit's
-recommended rules Pad.kR and Pad.gR. Run with a Python that has the klayout module."""
-
 import pathlib
 
 import klayout.db as db
