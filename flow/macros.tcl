@@ -41,10 +41,14 @@ set channel2 [expr {round($channel2_height * $dbu)}]
 
 # Sites are 0.48 um wide, so strips start on the site grid of the core.
 set site_width [expr {round(0.48 * $dbu)}]
+# Rows 2 and 3 stand back to back. The strips' NWell and Metal4 reach their top edge and Metal2
+# stops 25 nm short of it, so abutted strips break the kit's Metal2 spacing and its PWell width
+# between wells (M2.b, NW.b1): the pair keeps a gap.
+set pair_gap [expr {round($sram_pair_gap * $dbu)}]
 set top_y [expr {[$core yMax] - $strip_height}]
 set row_y [list $top_y \
   [expr {$top_y - $channel1 - $strip_height}] \
-  [expr {$top_y - $channel1 - 2 * $strip_height}] \
+  [expr {$top_y - $channel1 - 2 * $strip_height - $pair_gap}] \
   [expr {$top_y - $channel1 - $channel2 - 3 * $strip_height}]]
 
 foreach row $strip_rows y $row_y {

@@ -54,6 +54,7 @@ set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fi
 
 # MACROS
 set sram_gap 120
+set sram_pair_gap 2.0
 set channel1_height 200
 set channel2_height 560
 set sram_halo 10
