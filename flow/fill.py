@@ -154,15 +154,6 @@ class Areas(pya.TileOutputReceiver):
         self.areas[(tile.left, tile.bottom)] = value
 
 
-class Pieces(pya.TileOutputReceiver):
-    def __init__(self):
-        self.pieces = []
-
-    def put(self, column, row, tile, region, unit, clip):
-        if not region.is_empty():
-            self.pieces.append(region.dup())
-
-
 def starts(low, high):
     positions = list(range(low, high - um(WINDOW) + 1, um(STEP)))
     if positions[-1] + um(WINDOW) < high:
@@ -215,18 +206,43 @@ def densities(number):
 # fell to 32% globally), so Metal1 to Metal5 are filled here instead, with smaller squares after
 # larger ones. The PHY and the kit's nofill layers stay out, and the squares keep the kit's
 # spacings to metal and TRANS.
-SQUARES = [(3.5, 1.0), (2.0, 0.6), (1.0, 0.5)]
-
+# Squares stand on lattices anchored on the tile grid, so every square is on the manufacturing
+# grid and squares of one lattice keep their spacing. Each size goes in on its own lattice and
+# then on one shifted by half a pitch, and each lattice fills only what the ones before it left,
+# less the fill spacing around their squares. Every pitch divides the tile.
+SQUARES = [(3.6, 0.9), (2.0, 0.5), (1.0, 0.5)]
 SQUARE_TILE = 90.0
 
 metal_blocked = (phy_keep_out + flat(*NO_METAL_FILL) + flat(*TRANS).sized(um(TRANS_SPACE))).merged()
 scratch_area = layout.insert_layer(pya.LayerInfo())
 scratch_blocked = layout.insert_layer(pya.LayerInfo())
+scratch_lattice = layout.insert_layer(pya.LayerInfo())
 top.shapes(scratch_area).insert(inner)
 top.shapes(scratch_blocked).insert(metal_blocked)
 frame = inner.bbox().to_dtype(dbu)
 origin_x = math.floor(frame.left / SQUARE_TILE) * SQUARE_TILE
 origin_y = math.floor(frame.bottom / SQUARE_TILE) * SQUARE_TILE
+
+lattices = []
+for size, space in SQUARES:
+    pitch = size + space
+    if abs(SQUARE_TILE / pitch - round(SQUARE_TILE / pitch)) > 1e-9:
+        print("square pitch %.2f um does not divide the %.0f um tile" % (pitch, SQUARE_TILE))
+        sys.exit(1)
+    square = layout.create_cell("berkane_fill_lattice_square_%d" % len(lattices))
+    square.shapes(scratch_lattice).insert(pya.Box(0, 0, um(size), um(size)))
+    columns = int(math.ceil((frame.right - origin_x) / pitch)) + 2
+    rows = int(math.ceil((frame.top - origin_y) / pitch)) + 2
+    for shift in (0.0, pitch / 2):
+        lattice = layout.create_cell("berkane_fill_lattice_%d" % len(lattices))
+        corner = pya.Vector(um(origin_x - shift), um(origin_y - shift))
+        lattice.insert(pya.CellInstArray(square.cell_index(), pya.Trans(corner),
+                                         pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)), columns, rows))
+        lattices.append((lattice, space))
+
+# The worker threads read the lattices, so their instance trees are sorted here first.
+layout.update()
+
 for level, number in METALS.items():
     # The processor reads the area and keep-outs from scratch layers, because it took region inputs as empty.
     processor = pya.TilingProcessor()
@@ -236,34 +252,32 @@ for level, number in METALS.items():
     processor.input("slit", layout, top.cell_index(), layer(number, SLIT))
     processor.input("area", layout, top.cell_index(), scratch_area)
     processor.input("blocked", layout, top.cell_index(), scratch_blocked)
+    for index, (lattice, space) in enumerate(lattices):
+        processor.input("lattice%d" % index, layout, lattice.cell_index(), scratch_lattice)
+        processor.var("margin%d" % index, um(space))
     processor.var("space", um(METAL_SPACE))
+    processor.var("half_space", um(METAL_SPACE / 2))
     processor.dbu = dbu
     processor.frame = pya.DBox(origin_x, origin_y, frame.right, frame.top)
     processor.tile_size(SQUARE_TILE, SQUARE_TILE)
     processor.tile_origin(origin_x, origin_y)
     processor.tile_border(1.0, 1.0)
     processor.threads = THREADS
-    receiver = Pieces()
-    processor.output("open", receiver)
-    processor.var("half_space", um(METAL_SPACE / 2))
-    processor.queue("_output(open, (area & _tile.sized(-half_space)) - blocked - drawn.sized(space) - filler.sized(space) - nofill - slit)")
+    scratch_fill = layout.insert_layer(pya.LayerInfo())
+    processor.output("fill", layout, top.cell_index(), scratch_fill)
+
+    # The open space stops half a spacing short of the tile edge, so that squares on either side
+    # of it keep their spacing.
+    script = "var open = (area & _tile.sized(-half_space)) - blocked - drawn.sized(space) - filler.sized(space) - nofill - slit;"
+    for index in range(len(lattices)):
+        script += " var squares%d = lattice%d.inside(open);" % (index, index)
+        script += " _output(fill, squares%d);" % index
+        script += " open = open - squares%d.sized(margin%d);" % (index, index)
+    processor.queue(script)
     processor.execute("metal fill")
+    top.shapes(layer(number, FILLER)).insert(top.shapes(scratch_fill))
+    layout.delete_layer(scratch_fill)
 
-    # Each open polygon gets its own square origin. The tiles' open space stops half a spacing short
-    # of the tile edge, so that squares on either side of it keep their spacing.
-
-    squares = []
-    for size, space in SQUARES:
-        square = layout.create_cell("berkane_fill_metal%d_%d" % (level, int(size * 10)))
-        square.shapes(layer(number, FILLER)).insert(pya.DBox(0, 0, size, size))
-        squares.append((square, um(size), um(size + space), um(space)))
-    for open_space in receiver.pieces:
-        for square, size, pitch, space in squares:
-            left = pya.Region()
-            untouched = pya.Region()
-            top.fill_region(open_space, square.cell_index(), pya.Box(0, 0, size, size), pya.Vector(pitch, 0),
-                            pya.Vector(0, pitch), None, left, pya.Vector(space, space), untouched)
-            open_space = left + untouched
     values, total = densities(number)
     log("Metal%d: %.1f%% global, windows %.1f%% to %.1f%%" % (level, 100 * total, 100 * min(values), 100 * max(values)))
 
@@ -271,13 +285,15 @@ for name, number in (("Activ", ACTIV[0]), ("GatPoly", GATPOLY[0])):
     values, total = densities(number)
     log("%s: %.1f%% global, windows %.1f%% to %.1f%%" % (name, 100 * total, 100 * min(values), 100 * max(values)))
 
+for lattice, space in lattices:
+    layout.delete_cell_rec(lattice.cell_index())
 layout.delete_layer(scratch_area)
 layout.delete_layer(scratch_blocked)
+layout.delete_layer(scratch_lattice)
 
-# A square size that found no room leaves an unused cell, which must not become a second top cell.
-for cell in list(layout.top_cells()):
-    if cell.cell_index() != top.cell_index():
-        layout.delete_cell(cell.cell_index())
+if len(layout.top_cells()) != 1:
+    print("fill left more than one top cell: " + " ".join(cell.name for cell in layout.top_cells()))
+    sys.exit(1)
 
 layout.write(output)
 log("wrote %s" % output)
