@@ -19,6 +19,9 @@ export FLOW_HOOKS
 # SIMULATION
 SIM = poppy sim
 SIM_OPTIONS = -nospecify --threads $(THREADS)
+# With -nospecify the chip testbench finds spi_miso unknown at its first SPI access, so the
+# testbench keeps the cells' specify blocks.
+SIM_BENCH_OPTIONS = --threads $(THREADS)
 SIM_TOP = --top
 
 # EQUIVALENCE
