@@ -44,7 +44,7 @@ signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png
 	exit $$(cat $(SIGNOFF_OUT)/berkane.exit)
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check function place floorplan-check floorplan-check-bad equiv-place early
+ci: model-test cases-check function ddr-order-check place floorplan-check floorplan-check-bad equiv-place early
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/cases

@@ -9,9 +9,9 @@ CLOCK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.odb $(FL
 IR_DIR ?= $(SIGNOFF_OUT)/berkane/ir
 
 .PHONY: checks checks-bad scan-check scan-check-bad reset-check reset-check-bad byte-clock-check byte-clock-check-bad \
-	pad-em-check pad-em-check-bad
+	pad-em-check pad-em-check-bad ddr-order-check
 
-checks: floorplan-check scan-check reset-check byte-clock-check pad-em-check
+checks: floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check
 
 # Each check on a bad input, which it must fail.
 checks-bad: floorplan-check-bad scan-check-bad reset-check-bad byte-clock-check-bad pad-em-check-bad
@@ -60,6 +60,27 @@ reset-check-bad:
 	if $(call reset_sim,+no_reset,$(CHECK_DIR)/reset_x_bad.log); then \
 		echo "reset check passed without a reset"; exit 1; fi
 	grep -E '^FAIL .* unknown' $(CHECK_DIR)/reset_x_bad.log
+
+# DDR OUTPUT CELLS
+# The testbench runs with a checker bound into every DDR cell: twelve data pins, vid_fval,
+# vid_lval and the forwarded clock. The sign-off bench may not look inside the design, so this
+# runs apart from it. Its bad inputs are faults of the sign-off configuration.
+DDR_CELLS = 15
+DDR_ORDER_TESTS = borders reset_out
+ddr_order = $(SIM) $(SIM_BENCH_OPTIONS) $(SIM_TOP) berkane_tb -f checks/models.f $(sort $(wildcard rtl/*.v)) \
+	tb/berkane_tb.sv checks/ddr_order.sv +test=$(1) > $(2) 2>&1
+
+ddr-order-check:
+	mkdir -p $(CHECK_DIR)
+	for test in $(DDR_ORDER_TESTS); do \
+		log=$(CHECK_DIR)/ddr_order_$$test.log; \
+		$(call ddr_order,$$test,$$log); status=$$?; \
+		grep -E '^BENCH|changed while clk was' $$log; \
+		watched=$$(grep -c -E '^ddr order: .* watched [1-9][0-9]* clock cycles' $$log); \
+		echo "ddr order, test=$$test: $$watched of $(DDR_CELLS) cells watched"; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || [ $$watched -ne $(DDR_CELLS) ]; then \
+			echo "ddr order check failed, see $$log"; exit 1; fi; \
+	done
 
 # BYTE CLOCK
 BYTE_CLOCK_LIMIT ?= 2.7

@@ -486,25 +486,37 @@ rests on the argument below, since no timer can prove them.
        select falls at least 10 ns before the first rising edge, and the falling-edge flops
        first clock half a period after that edge. Their clear is therefore released at least
        35 ns before they first clock, one falling edge later than the default check assumes.
-       The testbench's SPI master keeps this order in every run, and runs test=reset_spi and
-       test=spi_tables send frames back to back.
+       In every run the testbench watches this order at the chip's pins and fails the run
+       when spi_sck is not low as spi_cs_n falls, or rises less than 10 ns after it. Runs
+       test=reset_spi and test=spi_tables send frames back to back.
    * - clk_host to vid_clk, multicycle 0 for setup and -1 for hold, on each edge
      - The video pins and vid_clk leave through identical DDR cells on the same clk_host edge,
        so each pin is compared with the vid_clk edge made by the same clk_host edge, which is
        what the 1.0 ns window asks. This is the forwarded-clock check that the sign-off
-       timing help describes.
+       timing help describes. The testbench fails a run in which vid_clk or any video pin
+       switches outside the time step of a clk_host edge, and it finds vid_clk high in the
+       first half of every clk_host cycle and low in the second.
    * - DDR flops to the video pins, multicycle 1 for setup and 0 for hold
      - A DDR cell's flop loads its mux input half a period before the mux selects it, and the
        input is not selected while it changes (the rise half is loaded on the falling edge,
        while the select is low). The pin therefore switches only on the select, which the row
-       above times. The flop's own path only has to settle before the next edge.
+       above times. The flop's own path only has to settle before the next edge. A checker
+       bound into every DDR cell, the forwarded clock's included, fails the run when the rise
+       half changes while clk is high or the fall half while clk is low. The sign-off bench
+       may not look inside the design, so the checker runs as the project's own DDR order
+       check, on the testbench's runs test=borders and test=reset_out.
    * - scan data pins in mode func, 8 ns maximum delay and no hold check
      - scan_en is held at 0 by case analysis, so no scan flop loads its scan input and no
        lockup latch passes data on. The placed netlist is proved equal to the RTL with
-       scan_en at 0, which shows that nothing functional runs through these pins.
+       scan_en at 0, which shows that nothing functional runs through these pins. The
+       testbench fails any run in which the scan_en pin leaves 0.
    * - register file to the D-PHY's ENABLE and SETTLE, 8 ns maximum delay and no hold check
      - The macro has no timing check on these pins and samples them only while it starts.
        SETTLE may change only while phy_enable is 0, as the interface specification says.
+       The receiver model of the testbench flags any change of SETTLE while ENABLE is high.
+
+The checks behind the first four rows are each seen to fail once on a deliberate bad input,
+which the sign-off run plants as one of the project's faults.
 
 Clock gates
 -----------

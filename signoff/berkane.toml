@@ -114,3 +114,33 @@ reason = "its gated word registers load from flops of the ungated clock, which a
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+# FAULTS
+# Each breaks the order that a timing exception of mode func rests on, and the check written
+# for that order is the first to fail. The DDR cells are watched by the project's own check,
+# because the sign-off bench may not look inside the design.
+[[fault]]
+patch = "tests/faults/spi_sck_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spi_sck_high_at_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/video_pin_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ddr_rise_on_rising_edge.patch"
+command = "make ddr-order-check"
+says = "rise_data changed while clk was high"
+
+[[fault]]
+patch = "tests/faults/ddr_fall_on_falling_edge.patch"
+command = "make ddr-order-check"
+says = "fall_data changed while clk was low"
+
+[[fault]]
+patch = "tests/faults/scan_en_pulse.patch"
+fails = "bench"

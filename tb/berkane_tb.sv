@@ -168,13 +168,17 @@ module berkane_tb;
 
   // Each half of the edge-aligned DDR eye is sampled at its end, just before the next
   // clk_host edge, inside the clock process to save the simulator an event per edge.
+  real host_edge_time = 0.0;
+
   initial begin
     forever begin
       #(HOST_PERIOD / 2.0);
       sample_fall_half();
+      host_edge_time = $realtime;
       clk_host = 1'b1;
       #(HOST_PERIOD / 2.0);
       sample_rise_half();
+      host_edge_time = $realtime;
       clk_host = 1'b0;
     end
   end
@@ -795,6 +799,41 @@ module berkane_tb;
     if (irq !== expected)
       fail($sformatf("irq is %b %s, expected %b", irq, what, expected));
   endtask
+
+  // PIN ORDER BEHIND THE TIMING EXCEPTIONS
+  // The falling-edge SPI flops are timed as leaving their clear one falling edge after chip
+  // select falls. That holds only while SCK is low as chip select falls and rises at least
+  // 10 ns later, so both are checked at the pins, whatever drives them.
+  localparam real SELECT_TO_SCK = 10.0;
+  real select_fall_time = 0.0;
+  bit select_open = 1'b0;
+
+  always @(negedge spi_cs_n) begin
+    if (spi_sck !== 1'b0)
+      fail($sformatf("spi_sck is %b when spi_cs_n falls", spi_sck));
+    select_fall_time = $realtime;
+    select_open = 1'b1;
+  end
+
+  always @(posedge spi_sck) begin
+    if (select_open && $realtime - select_fall_time < SELECT_TO_SCK)
+      fail($sformatf("spi_sck rises %0.3f ns after spi_cs_n falls, less than %0.1f ns",
+                     $realtime - select_fall_time, SELECT_TO_SCK));
+    select_open = 1'b0;
+  end
+
+  // Each video pin is timed against the vid_clk edge made by the same clk_host edge, so
+  // vid_clk and the pins may switch only in the time step of a clk_host edge.
+  always @(vid_clk or vid_data or vid_fval or vid_lval) begin
+    if ($realtime != host_edge_time)
+      fail($sformatf("video pins switch %0.3f ns after the last clk_host edge", $realtime - host_edge_time));
+  end
+
+  // The scan data pins have no hold check in functional mode, which needs scan_en at 0.
+  always @(scan_en) begin
+    if (scan_en !== 1'b0)
+      fail($sformatf("scan_en is %b in functional mode", scan_en));
+  end
 
   // CHIP SET-UP
   task automatic reset_chip();

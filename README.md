@@ -69,8 +69,9 @@ a review finding or a failing test, named in its commit message.
 ## Use
 
     make ci          # the test command, which CI runs: model test, committed cases, sign-off's
-                     # function checks, the flow to placement, the floorplan check and its
-                     # bad-input test, equivalence of the placed netlist, sign-off's early check
+                     # function checks, the DDR order check, the flow to placement, the floorplan
+                     # check and its bad-input test, equivalence of the placed netlist, sign-off's
+                     # early check
     make place       # synthesis and the layout flow through placement, into build/
     make signoff     # the whole sign-off run
 
