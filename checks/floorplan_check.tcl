@@ -197,7 +197,8 @@ if {[llength $over] > 0} {
 
 # SRAM STRIPS
 # Four rows of three from the north edge down, pins toward channel 1 in rows 1 and 2 and toward
-# channel 2 in rows 3 and 4, rows 2 and 3 back to back, row 4 clear of the PHY keep-out.
+# channel 2 in rows 3 and 4, rows 2 and 3 back to back across their gap, row 4 clear of the PHY
+# keep-out.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -275,8 +276,8 @@ if {[llength $row_tops] != 4} {
   if {[lindex $row_tops 0] != [$core yMax]} {
     fail "row 1 does not stand on the core's north edge"
   }
-  if {$row2_bottom != [lindex $row_tops 2]} {
-    fail "rows 2 and 3 are not back to back"
+  if {$row2_bottom - [lindex $row_tops 2] != round($sram_pair_gap * $dbu)} {
+    fail "rows 2 and 3 are not back to back $sram_pair_gap um apart"
   }
   if {abs($channel1 - $channel1_height) > 20 || abs($channel2 - $channel2_height) > 20} {
     fail "channels of $channel1 and $channel2 um, planned $channel1_height and $channel2_height"

@@ -567,8 +567,8 @@ band                                           height um
 =============================================  =========
 row 1                                          191.34
 channel 1                                      200
-rows 2 and 3, back to back                     382.68
-channel 2                                      560
+rows 2 and 3, back to back, 2 um apart         384.68
+channel 2                                      558
 row 4                                          191.34
 PHY (720), keep-out (25), clearance (39.22)    784.22
 total                                          2309.58
@@ -599,7 +599,9 @@ row             orientation  strips, west to east                  pins face
 4               MX           column-sum SRAMs 1, 2, 3              channel 2
 ==============  ===========  ====================================  =========
 
-Rows 2 and 3 stand back to back. A 10 um halo surrounds each strip. The 120 um gaps between
+Rows 2 and 3 stand back to back, 2 um apart. The strips' NWell and Metal4 reach their top
+edge and their Metal2 stops 25 nm short of it, so abutted strips would break the kit's Metal2
+spacing and well rules along the seam. A 10 um halo surrounds each strip. The 120 um gaps between
 strips carry the vertical wires between the channels and the southeast region.
 
 Regions
