@@ -75,7 +75,8 @@
    "+test=reset_core",
    "+test=reset_spi",
    "+test=spi_tables",
-   "+test=slow_link"
+   "+test=slow_link",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/interface.rst",

@@ -422,6 +422,10 @@ In test_mode a kit mux in each ``reset_sync`` takes the domain reset, and the SP
 from rst_n, which the tester holds inactive. No scan flop can then assert a reset while the
 chains shift.
 
+The testbench's run test=test_mode holds test_mode at 1 and scan_en at 0, as in capture, and
+sends a short frame through the chip with every domain on clk_core. A bypass that held its
+domain in reset while rst_n is high would stop that frame.
+
 Crossings
 ---------
 

@@ -151,14 +151,32 @@ module berkane_tb;
   longint core_cycle = 0;
 
   initial begin
+    string test;
     if ($value$plusargs("period_ns=%f", core_period))
       $display("core clock period %0.3f ns", core_period);
+
+    // In test mode the receiver takes the D-PHY's bytes on clk_core, so clk_core runs at the
+    // byte clock's period. Both start at time 0, so their rising edges coincide and each byte
+    // is stable for a whole clk_core cycle before it is sampled.
+    if ($value$plusargs("test=%s", test) && test == "test_mode") begin
+      core_period = 2.0 * FAST_BYTE_HALF_PS / 1000.0;
+      $display("core clock period %0.3f ns in test mode", core_period);
+    end
+
     core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     core_low = core_period - core_high;
     forever begin
       #(core_low);
+      if (test_mode) begin
+        sample_fall_half();
+        video_edge_time = $realtime;
+      end
       clk_core = 1'b1;
       #(core_high);
+      if (test_mode) begin
+        sample_rise_half();
+        video_edge_time = $realtime;
+      end
       clk_core = 1'b0;
     end
   end
@@ -166,19 +184,24 @@ module berkane_tb;
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
 
-  // Each half of the edge-aligned DDR eye is sampled at its end, just before the next
-  // clk_host edge, inside the clock process to save the simulator an event per edge.
-  real host_edge_time = 0.0;
+  // Each half of the edge-aligned DDR eye is sampled at its end, just before the next edge
+  // of the video clock, inside the clock process to save the simulator an event per edge.
+  // The video clock is clk_host, and clk_core in test mode.
+  real video_edge_time = 0.0;
 
   initial begin
     forever begin
       #(HOST_PERIOD / 2.0);
-      sample_fall_half();
-      host_edge_time = $realtime;
+      if (!test_mode) begin
+        sample_fall_half();
+        video_edge_time = $realtime;
+      end
       clk_host = 1'b1;
       #(HOST_PERIOD / 2.0);
-      sample_rise_half();
-      host_edge_time = $realtime;
+      if (!test_mode) begin
+        sample_rise_half();
+        video_edge_time = $realtime;
+      end
       clk_host = 1'b0;
     end
   end
@@ -468,6 +491,10 @@ module berkane_tb;
     int cycles;
     frame_bits = read ? {1'b1, address[14:0], 40'd0} : {1'b0, address[14:0], data, 8'd0};
     cycles = read ? 56 : 48;
+    if (test_mode) begin
+      test_mode_access(read, address, frame_bits, cycles, result);
+      return;
+    end
     result = 32'd0;
     if (spi_miso !== 1'b0)
       fail("spi_miso is not 0 while spi_cs_n is high");
@@ -491,6 +518,30 @@ module berkane_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(SPI_PERIOD);
+  endtask
+
+  // In test mode clk_core clocks the SPI logic in place of spi_sck, and only rst_n clears its
+  // frame count, so every access starts with a chip reset released while clk_core is low.
+  task automatic test_mode_access(input bit read, input int address, input bit [55:0] frame_bits, input int cycles,
+                                  output bit [31:0] result);
+    result = 32'd0;
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk_core);
+    rst_n = 1'b1;
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < cycles; i++) begin
+      spi_mosi = frame_bits[55 - i];
+      @(posedge clk_core);
+      if (read && i >= 24)
+        result = {result[30:0], spi_miso};
+      else if (spi_miso !== 1'b0)
+        fail($sformatf("spi_miso is %b outside the read data phase in test mode (bit %0d of %s 0x%04h)",
+                       spi_miso, i, read ? "a read of" : "a write to", address));
+      @(negedge clk_core);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    repeat (8) @(negedge clk_core);
   endtask
 
   task automatic spi_write(input int address, input bit [31:0] data);
@@ -760,13 +811,13 @@ module berkane_tb;
 
   task automatic sample_rise_half();
     if (capture_enabled && vid_clk !== 1'b1)
-      fail("vid_clk is not high in the first half of the clk_host cycle");
+      fail("vid_clk is not high in the first half of the video clock cycle");
     sample_rise(vid_lval, vid_fval, vid_data);
   endtask
 
   task automatic sample_fall_half();
     if (capture_enabled && vid_clk !== 1'b0)
-      fail("vid_clk is not low in the second half of the clk_host cycle");
+      fail("vid_clk is not low in the second half of the video clock cycle");
     sample_fall(vid_data);
   endtask
 
@@ -823,10 +874,10 @@ module berkane_tb;
   end
 
   // Each video pin is timed against the vid_clk edge made by the same clk_host edge, so
-  // vid_clk and the pins may switch only in the time step of a clk_host edge.
+  // vid_clk and the pins may switch only in the time step of a video clock edge.
   always @(vid_clk or vid_data or vid_fval or vid_lval) begin
-    if ($realtime != host_edge_time)
-      fail($sformatf("video pins switch %0.3f ns after the last clk_host edge", $realtime - host_edge_time));
+    if ($realtime != video_edge_time)
+      fail($sformatf("video pins switch %0.3f ns after the last video clock edge", $realtime - video_edge_time));
   end
 
   // The scan data pins have no hold check in functional mode, which needs scan_en at 0.
@@ -1309,6 +1360,22 @@ module berkane_tb;
     check_register(REG_FRAME_COUNT, rows >= HEIGHT ? 32'd1 : 32'd0, "FRAME_COUNT");
   endtask
 
+  // Test mode with scan_en low is scan capture: every domain runs on clk_core and takes its
+  // reset straight from rst_n, and a frame must pass as in functional use. Each SPI access
+  // resets the chip, so the frame runs on the reset tables with one CONTROL write.
+  task automatic run_test_mode();
+    int rows;
+    int id;
+    rows = frame_rows(10);
+    load_case("defaults", 1);
+    set_watchdog(rows + 30);
+    spi_write(REG_CONTROL, CONTROL_SETTLE | CONTROL_PHY_ENABLE | CONTROL_ENABLE);
+    id = expect_rows(0, rows);
+    next_frame_cycle = core_cycle;
+    send_frame(0, rows, 1'b1);
+    finish_frame(id, rows, "frame in test mode");
+  endtask
+
   task automatic run_slow_link();
     int burst_cycles;
     dphy_feed::half_period_ps = SLOW_BYTE_HALF_PS;
@@ -1327,6 +1394,7 @@ module berkane_tb;
     if ($value$plusargs("frames=%s", frames))
       full_frames = (frames == "full");
     $display("test %s", test);
+    test_mode = (test == "test_mode");
     clear_faults();
     reset_shadow();
     check_packet_builder();
@@ -1344,6 +1412,7 @@ module berkane_tb;
       "reset_spi": run_reset_spi();
       "spi_tables": run_spi_tables();
       "slow_link": run_slow_link();
+      "test_mode": run_test_mode();
       default: fail({"unknown test ", test});
     endcase
 

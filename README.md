@@ -39,7 +39,7 @@ The design is not signed off. Figures come from the runs named, all at LANES 2, 
 
 Closed: the specification and interface ([doc/](doc/)), the bit-exact reference model
 ([model/](model/)) with its generated cases ([tests/cases/](tests/cases/)), the RTL at full
-size ([rtl/](rtl/)), the self-checking testbench ([tb/](tb/)) whose ten runs pass in sign-off,
+size ([rtl/](rtl/)), the self-checking testbench ([tb/](tb/)) whose eleven runs pass in sign-off,
 the constraints of modes `func` and `shift` ([constraints/](constraints/)), synthesis, and the
 layout flow through placement with scan ([flow/](flow/)), whose placed netlist is proved equal
 to the RTL.
