@@ -191,7 +191,10 @@ proc place_near {inst anchor} {
 }
 
 # A lockup latch passes the last bit of one domain on the falling phase of that domain's own
-# clock, so the next domain's first flop keeps half a cycle of hold whatever the skew.
+# clock, so the next domain's first flop keeps half a cycle of hold whatever the skew. A rising-
+# edge flop followed by a falling-edge one of the same source needs one too: without it the
+# falling-edge flop takes the bit that its neighbour took half a cycle before, and the chain
+# loses a bit.
 set latch_master [$db findMaster $scan_lockup_latch]
 set tie_master [$db findMaster $scan_tie_high]
 set latches 0
@@ -219,7 +222,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   for {set index [expr {$first + 1}]} {$index <= $last} {incr index} {
     set from [lindex $order [expr {$index - 1}]]
     set to [lindex $order $index]
-    if {$domain_of($from) eq $domain_of($to)} {
+    if {$domain_of($from) eq $domain_of($to) && !(!$falling($from) && $falling($to))} {
       [$to findITerm SCD] connect [output_net $from]
     } else {
       [$to findITerm SCD] connect [lockup $from]
