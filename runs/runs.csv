@@ -14,3 +14,8 @@ partial-1,d755176,signoff --only,2,60101,,-0.740,,-0.191,,,,signoff-1 layout wit
 partial-2,d755176+,signoff --only,2,60101,,-0.741,,-0.078,,,,ECO setup margin 0.9 and propagated clocks (flow edits not committed at that margin); core setup -0.0002 on one column-sum path; shift hold met
 partial-3,5e55118,signoff --only,2,60101,,-0.741,,-0.078,,,,ECO setup margin 1.1; core setup +0.159 slow; only the video window misses (-0.741 setup; -0.078 hold)
 partial-4,000b3cc,signoff --only,2,60101,,,,,,,,bond pad Liberty views and model; macros and structure pass on the partial-3 layout
+signoff-2,df6b305,signoff,2,60101,1356166,-0.746,,-0.082,0,26580,62.6,own bond pad and fill; 25 checks pass; LVS wants the bond pad's pin label; DRC 26364 off-grid and 192 spacing markers of the fill and density windows at the PHY; core setup +0.545 ns slow
+signoff-3,9501259,signoff,2,60101,1358087,-0.706,,-0.048,0,32,62.7,SIGNOFF OPEN with 27 checks passing; LVS clean; DRC only 32 density windows over the PHY; IR 1.19% VDD 1.11% VSS; 108.4 mW; core setup +0.995 ns slow; own scan shift check found chain 0 one bit short
+partial-5,994b9ab,signoff --only,2,,,,,,,,,bench run test=test_mode; mutants 28 of 30 and 19 of 20; branches 98.7%; faults 6 of 6; gatesim 22 items pass (signoff-3 layout)
+ci-3,3b2d281,ci,2,,,,,,,,,clean-clone make ci passed in 352 s with the DDR order check
+signoff-4,19f6258,signoff,2,60101,1359200,-0.707,,-0.044,0,32,62.7,SIGNOFF OPEN with 27 checks passing; scan lockup latch at the rising-to-falling turn; core setup +0.957 ns slow; LVS clean; DRC only 32 density windows over the PHY; IR 1.20% VDD 1.11% VSS; 108.4 mW; mutants 28 of 30; own checks all pass

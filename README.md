@@ -7,33 +7,34 @@ the host on a DDR port with a forwarded clock. Twelve 512 x 64 SRAMs hold eight 
 four column-sum stores; the D-PHY receiver is a black box in the southwest corner of an L-shaped
 core inside a 68-pad ring. The chip is signed off flat as the level `berkane`.
 
-<img src="runs/chip.png" width="400" alt="routed chip, run partial-3">
+<img src="runs/chip.png" width="400" alt="routed chip, run signoff-4">
 
-*Routed chip of run partial-3: the D-PHY in the southwest corner, four rows of three SRAM
-strips, channel 2 full of the filter's lanes, and the southeast region mostly filler.*
+*Routed chip of run signoff-4: the D-PHY in the southwest corner, four rows of three SRAM
+strips (rows 2 and 3 back to back), channel 2 full of the filter's lanes, and the southeast
+region mostly filler.*
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs named, all at LANES 2, recorded under
-[runs/](runs/).
+The design is not signed off: run signoff-4 ends SIGNOFF OPEN, with every miss on the pending
+list. Figures come from the runs named, all at LANES 2, recorded under [runs/](runs/).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 3% uncertainty | setup slack >= 0 at 8.695 ns | +0.159 ns | partial-3 |
-| hold, every mode and corner | >= 0 | met except the video pins (-0.078 ns) | partial-3 |
-| output window at the pins | within 1.0 ns of vid_clk | -0.741 ns setup, -0.078 ns hold (slow) | partial-3 |
-| pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | signoff-1 bench, test=workload |
-| lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | signoff-1 |
-| cells | about 31,000 planned, at most 62,000 | 60,101 (55,876 logic) | signoff-1 |
-| starting utilization over the L | 52% | 52.1% (1.076 + 1.801 mm2 over 5.52 mm2) | place-3 |
-| byte-clock insertion delay | <= 2.7 ns | 1.18 to 1.45 ns (routed trial) | own check, routed trial |
-| static IR drop per rail | <= 3% | VDD 1.16%, VSS 1.11% | signoff-1 |
-| supply pad current | within DC EM limit | 25.0 mA worst, limit 1,040 mA | signoff-1 current map |
-| power on the workload | | 111.8 mW | signoff-1 |
-| LVS | clean | clean | signoff-1 |
-| DRC | clean | density and bond-pad via markers (15,478) | signoff-1 |
-| coverage | 90% lines and branches | 99.4% lines, 98.3% branches | cov-1 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | ci-2 |
+| core clock, slow corner, 5% OCV, 3% uncertainty | setup slack >= 0 at 8.695 ns | +0.957 ns | signoff-4 |
+| hold, every mode and corner | >= 0 | met except the video pins (-0.044 ns, slow corner) | signoff-4 |
+| output window at the pins | within 1.0 ns of vid_clk | -0.707 ns setup, -0.044 ns hold (slow); -0.493 and -0.323 ns setup (typical, fast) | signoff-4 |
+| pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | signoff-4 bench, test=workload |
+| lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | signoff-4 |
+| cells | about 31,000 planned, at most 62,000 | 60,101 (55,876 logic) | signoff-4 |
+| starting utilization over the L | 52% | 52.1% (1.076 + 1.801 mm2 over 5.52 mm2) | own floorplan check, signoff-4 layout |
+| byte-clock insertion delay | <= 2.7 ns | 1.21 to 1.29 ns | own check, signoff-4 layout |
+| static IR drop per rail | <= 3% | VDD 1.20% (14.4 mV), VSS 1.11% (13.3 mV) | signoff-4 |
+| supply pad current | within DC EM limit | 24.7 mA worst, limit 1,040 mA | own check on the signoff-4 current map |
+| power on the workload | | 108.4 mW | signoff-4 |
+| LVS | clean | clean | signoff-4 |
+| DRC | clean | 32 density windows over the D-PHY black box, nothing else | signoff-4 |
+| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | signoff-4 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff-4 |
 
 ## Status
 
@@ -41,22 +42,28 @@ Closed: the specification and interface ([doc/](doc/)), the bit-exact reference 
 ([model/](model/)) with its generated cases ([tests/cases/](tests/cases/)), the RTL at full
 size ([rtl/](rtl/)), the self-checking testbench ([tb/](tb/)) whose eleven runs pass in sign-off,
 the constraints of modes `func` and `shift` ([constraints/](constraints/)), synthesis, and the
-layout flow through placement with scan ([flow/](flow/)), whose placed netlist is proved equal
-to the RTL.
+layout flow from floorplan to the merged chip GDS ([flow/](flow/)), with the project's own bond
+pad ([views/bondpad/](views/bondpad/)) and its own Activ, poly and metal fill.
 
-A first full pass reached GDS and a full sign-off run (run signoff-1): 21 checks pass,
-among them gate-level simulation, equivalence, LVS, IR drop and power.
+Run signoff-4, the whole sign-off on the current layout, passes 27 checks, among them
+gate-level simulation, equivalence, crossings, LVS, IR drop, power and the planted faults. The
+project's own checks (scan shift through all four chains, the four-state reset run, the DDR
+order check, the byte-clock insertion delay, the floorplan and pad list, and the supply pads'
+current) pass on the same layout, and each fails on its bad input. The runs are described in
+[runs/full_signoff_2_to_4.rst](runs/full_signoff_2_to_4.rst).
 
-Since then the port budgets, crossing list, pad pin limits and bond pad views pass, and every path of both
-modes meets setup and hold except the video window (partial runs, in
-[runs/port_budgets_and_closure.rst](runs/port_budgets_and_closure.rst)). DRC, LVS, IR drop and
-power were not run again on that layout.
+Open, each in [signoff/pending](signoff/pending) with its figure:
 
-Open: the output window of the video pins, which the kit's pads cannot meet with the specified
-uncertainty and derates (see [runs/output_window.rst](runs/output_window.rst)); pad ports on
-the bond pads' TopMetal2, fill density and bond-pad vias, described in
-[runs/first_signoff.rst](runs/first_signoff.rst); a full sign-off run on the current layout. Every known miss stands in
-[signoff/pending](signoff/pending) with its figure.
+- the output window of the video pins, which the kit's pads cannot meet with the specified
+  uncertainty and derates ([runs/output_window.rst](runs/output_window.rst));
+- the 44 pad nets whose chip ports are the bond pads' TopMetal2 plates, which the routing
+  limit counts as signal wiring above Metal5;
+- 800 um density windows that overlap the D-PHY black box, whose layout is not in this GDS.
+
+Known weaknesses, not counted by sign-off: the kit's deck finds PWell width markers (NW.b1)
+inside the SRAM strips of rows 2 and 3, whose cause is not found; three mutants survive the
+testbench (an unreset SPI request toggle, an inverted clock on one lane's centre gate, and a
+stuck frame-done term), for the reasons given in the run record.
 
 ## RTL freeze
 
@@ -73,10 +80,13 @@ a review finding or a failing test, named in its commit message.
                      # check and its bad-input test, equivalence of the placed netlist, sign-off's
                      # early check
     make place       # synthesis and the layout flow through placement, into build/
-    make signoff     # the whole sign-off run
+    make signoff     # the layout from a clean build to GDS, the whole sign-off run, then the
+                     # project's own checks and their bad-input runs
 
 The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout, Python 3 with
 numpy, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst). `build/` may be a link to a cache folder.
 
-The figures above come from the runs recorded in [runs/runs.csv](runs/runs.csv), each with its commit; run signoff-1 is commit `0706e41`.
+The figures above come from the runs recorded in [runs/runs.csv](runs/runs.csv), each with its
+commit; run signoff-4 is commit `19f6258`, and its main figures stand in
+[runs/signoff.csv](runs/signoff.csv), which later sign-off runs are held to.
