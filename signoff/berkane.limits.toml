@@ -142,3 +142,9 @@ max = 24
 figure = "pixel_rate_mpix"
 value = "1000 / (8.695 * bench_pixel_cycles)"
 min = 7.68
+
+# OUTLINE
+# fixed at RTL freeze by 52% starting utilization over the L: die 3520 x 3033 um
+[[goal]]
+figure = "die_area_um2"
+max = 10676160
