@@ -142,6 +142,41 @@ set root [insert_buffer -buffer_cell $ddr_trunk_buffer -load_pins [get_pins $tru
 set root [$block findInst [get_full_name $root]]
 lappend spine_cells $root
 lappend spine_nets [[$root findITerm X] getNet]
+# PAD DRIVERS
+# The output pad's rise time follows its input slew, its fall time hardly does, so a slow edge
+# at c2p widens the gap between data and forwarded clock. Each pad gets a strong buffer beside
+# its DDR cell, whose edge at c2p is the sharpest the kit's cells give.
+foreach cell [lsort [array names ddr_cell]] {
+  set mux NULL
+  foreach inst $ddr_cell($cell) {
+    if {[string match *u_mux [$inst getName]]} {
+      set mux $inst
+    }
+  }
+  if {$mux eq "NULL"} {
+    error "DDR cell $cell has no output mux"
+  }
+  set pad_pin {}
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
+      lappend pad_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $pad_pin] != 1} {
+    error "DDR cell $cell drives [llength $pad_pin] pads"
+  }
+  set box [$mux getBBox]
+  set pad [lindex [split [lindex $pad_pin 0] /] 0]
+  unset_dont_touch $pad
+  set driver [insert_buffer -buffer_cell $ddr_pad_driver -load_pins [get_pins $pad_pin] \
+    -location [list [micron [$box xMin]] [micron [$box yMin]]] \
+    -buffer_name ddr_pad_driver_$cell -net_name ddr_pad_$cell]
+  set_dont_touch $pad
+  set driver [$block findInst [get_full_name $driver]]
+  lappend spine_cells $driver
+  lappend spine_nets [[$driver findITerm X] getNet]
+}
+
 global_connect
 detailed_placement
 foreach inst $spine_cells {

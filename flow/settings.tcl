@@ -217,6 +217,7 @@ set slew_margin 15                       ;# percent; sign-off reads long nets ab
 set cap_margin 10                        ;# percent
 set cts_hold_margin 0.1                  ;# hold into the SRAMs needs this much in hand
 set ddr_clock_inverter sg13g2_inv_2
+set ddr_pad_driver sg13g2_buf_16
 
 # ROUTING
 set route_thread_count 8
