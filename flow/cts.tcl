@@ -177,6 +177,22 @@ foreach cell [lsort [array names ddr_cell]] {
   lappend spine_nets [[$driver findITerm X] getNet]
 }
 
+# CENTERING
+# Data rising against vid_clk falling is the late case, data falling against vid_clk rising the
+# early one, and the two miss the window by unequal amounts. A delay cell before the select of
+# vid_clk's own mux moves both of its edges later, which evens out the setup and hold margins.
+set select [get_pins -quiet *u_video_out*u_ddr_clk*u_mux/S]
+if {[llength $select] != 1} {
+  error "expected one vid_clk mux select, found [llength $select]"
+}
+set box [[$block findInst [get_full_name [get_cells -of_objects $select]]] getBBox]
+set delay [insert_buffer -buffer_cell $ddr_clock_delay_cell -load_pins $select \
+  -location [list [micron [$box xMin]] [micron [$box yMin]]] \
+  -buffer_name ddr_clock_delay -net_name ddr_clock_delayed]
+set delay [$block findInst [get_full_name $delay]]
+lappend spine_cells $delay
+lappend spine_nets [[$delay findITerm X] getNet]
+
 global_connect
 detailed_placement
 foreach inst $spine_cells {

@@ -148,25 +148,32 @@ proc write_slacks {channel} {
 }
 
 # Arrival of the host clock's rising edge at the select of every DDR mux, at each corner. The
-# spread is what the fifteen output pads see of the spine.
+# spread over the data and valid cells is what their pads see of the spine, and vid_clk's own
+# select comes later by the centering delay.
 proc report_ddr_spine {file} {
   set report [open $file a]
   puts $report "DDR spine, rising edge at the output mux selects (ns)"
   foreach corner {slow fast} {
     set times {}
+    set clock_time {}
     foreach pin [get_pins *u_video_out*u_ddr_*u_mux/S] {
       with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-      if {[regexp {\(clk_host \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
+      if {![regexp {\(clk_host \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
+        continue
+      }
+      if {[string match *u_ddr_clk* [get_full_name $pin]]} {
+        set clock_time $late
+      } else {
         lappend times $late
       }
     }
-    if {[llength $times] == 0} {
-      error "no DDR mux select reached by clk_host at $corner"
+    if {[llength $times] == 0 || $clock_time eq ""} {
+      error "DDR mux selects not reached by clk_host at $corner"
     }
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
-    puts $report [format "  %-5s %2d pins  %.3f to %.3f  spread %.3f" $corner [llength $times] \
-      $earliest $latest [expr {$latest - $earliest}]]
+    puts $report [format "  %-5s %2d data pins  %.3f to %.3f  spread %.3f  vid_clk %.3f" $corner [llength $times] \
+      $earliest $latest [expr {$latest - $earliest}] $clock_time]
   }
   puts $report ""
   close $report
@@ -218,6 +225,7 @@ set cap_margin 10                        ;# percent
 set cts_hold_margin 0.1                  ;# hold into the SRAMs needs this much in hand
 set ddr_clock_inverter sg13g2_inv_2
 set ddr_pad_driver sg13g2_buf_16
+set ddr_clock_delay_cell sg13g2_dlygate4sd2_1  ;# about 0.3 ns at the slow corner
 
 # ROUTING
 set route_thread_count 8
