@@ -28,6 +28,7 @@ set host_net NULL
 foreach inst [$block getInsts] {
   if {[string match *u_clock_mux_host*u_cell [$inst getName]]} {
     set host_net [[$inst findITerm X] getNet]
+    set host_mux $inst
   }
 }
 if {$host_net eq "NULL"} {
@@ -193,6 +194,11 @@ set delay [$block findInst [get_full_name $delay]]
 lappend spine_cells $delay
 lappend spine_nets [[$delay findITerm X] getNet]
 
+# The host clock mux moves beside the spine's root, so that after the tree is built the root can
+# hang on the mux output itself.
+set box [$root getBBox]
+$host_mux setLocation [expr {[$box xMin] - [[$host_mux getMaster] getWidth]}] [$box yMin]
+
 global_connect
 detailed_placement
 foreach inst $spine_cells {
@@ -212,6 +218,17 @@ puts "Host clock spine: [llength $spine_cells] buffers for [array size ddr_cell]
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks.
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
+
+# SPINE ROOT
+# The tree builder gives the host clock two buffers from the mux before the spine's root, which
+# add to the path that the data and vid_clk share. Clocks as data earn no credit for shared
+# buffers at sign-off, so every such buffer widens the window that the pins must meet. The root
+# goes back onto the mux output.
+set root_input [$root findITerm A]
+unset_dont_touch [$root getName]
+$root_input disconnect
+$root_input connect $host_net
+set_dont_touch [$root getName]
 
 # TIMING REPAIR
 # Port delays count from the mean clock arrival once the tree exists, so the constraints are read again.
