@@ -10,7 +10,7 @@ export FLOW_DIR NETLIST DPHY_LEF DPHY_LIB DPHY_FAST_LIB SDC FLOW_HOOKS
 
 FLOW_SETTINGS = flow/settings.tcl
 
-.PHONY: floorplan macros scan_swap pdn global_place scan_stitch place cts route eco gds picture chip-picture floorplan-check floorplan-check-bad
+.PHONY: window-report floorplan macros scan_swap pdn global_place scan_stitch place cts route eco gds picture chip-picture floorplan-check floorplan-check-bad
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 macros: $(FLOW_DIR)/macros.odb
@@ -114,3 +114,11 @@ floorplan-check-bad: $(FLOW_DIR)/place.odb
 		> $(FLOW_DIR)/floorplan_check_bad.log 2>&1; then \
 		echo "floorplan check passed a moved SRAM"; exit 1; fi
 	grep -E '^FAIL.*(sram|row [1-4])' $(FLOW_DIR)/floorplan_check_bad.log
+
+# The video pins' output window at one corner on the final layout, with the paths behind it.
+WINDOW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+window-report: $(FLOW_DIR)/eco.odb
+	for corner in $(WINDOW_CORNERS); do \
+		CORNER=$$corner $(PNR) -exit flow/window_report.tcl > $(FLOW_DIR)/window_$$corner.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/window_$$corner.log; exit 1; }; \
+		grep '^window ' $(FLOW_DIR)/window_$$corner.log; done
