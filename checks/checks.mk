@@ -9,12 +9,13 @@ CLOCK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.odb $(FL
 IR_DIR ?= $(SIGNOFF_OUT)/berkane/ir
 
 .PHONY: checks checks-bad scan-check scan-check-bad reset-check reset-check-bad byte-clock-check byte-clock-check-bad \
-	pad-em-check pad-em-check-bad ddr-order-check
+	pad-em-check pad-em-check-bad ddr-order-check top-layer-check top-layer-check-bad
 
-checks: floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check
+checks: floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check
 
 # Each check on a bad input, which it must fail.
-checks-bad: floorplan-check-bad scan-check-bad reset-check-bad byte-clock-check-bad pad-em-check-bad
+checks-bad: floorplan-check-bad scan-check-bad reset-check-bad byte-clock-check-bad pad-em-check-bad \
+	top-layer-check-bad
 
 # SCAN SHIFT
 write_netlist = mkdir -p $(CHECK_DIR) && CHECK_DB=$(LAYOUT_DB) CHECK_NETLIST=$(1) $(PNR) -exit checks/write_netlist.tcl \
@@ -110,3 +111,58 @@ pad-em-check-bad:
 		echo "pad EM check passed a limit of 1 mA"; exit 1; fi
 	grep -E '^FAIL' $(CHECK_DIR)/pad_em_bad.log
 	grep -q -E '^FAIL .*over its limit' $(CHECK_DIR)/pad_em_bad.log
+
+# TOP LAYER
+# Signal and clock nets are routed on Metal1 to Metal5. A pad net's port is the bond pad's TopMetal2
+# plate, so a port shape passes where a berkane_bondpad_70 plate covers it. The supply grid is not judged.
+TOP_LAYER_DEF ?= $(FLOW_DIR)/eco.def
+FLOW_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+top_layer = mkdir -p $(CHECK_DIR) && python3 checks/top_layer_check.py --def $(1) --tech-lef $(FLOW_TECH_LEF) \
+	--lef views/bondpad/berkane_bondpad_70.lef > $(2) 2>&1
+
+top-layer-check:
+	$(call top_layer,$(TOP_LAYER_DEF),$(CHECK_DIR)/top_layer.log); \
+		status=$$?; cat $(CHECK_DIR)/top_layer.log; exit $$status
+
+# A copy of the DEF with one more path on the first routed signal net, at its first point (@x @y).
+# The net's name goes to FILE.net.
+add_path = mkdir -p $(CHECK_DIR) && awk -v path='$(1)' -v netfile=$(2).net ' \
+	/^    - / { net = $$2; use = "" } \
+	{ for (i = 1; i < NF; i++) if ($$i == "USE") use = $$(i + 1) } \
+	!done && use == "SIGNAL" && /^ *\+ ROUTED / && !/;$$/ { \
+		for (i = 1; $$i != "("; i++); \
+		gsub(/@x2/, $$(i + 1) + 10000, path); gsub(/@x/, $$(i + 1), path); gsub(/@y/, $$(i + 2), path); \
+		print; print "      " path; print net > netfile; done = 1; next } \
+	{ print } \
+	END { if (!done) exit 1 }' $(TOP_LAYER_DEF) > $(2)
+
+# A copy of the DEF whose first placed pin port is moved 100 um east, off its bond pad. The pin's
+# name goes to FILE.pin.
+move_port = mkdir -p $(CHECK_DIR) && awk -v pinfile=$(1).pin ' \
+	/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+	pins && /^    - / { pin = $$2 } \
+	pins && !done && /^ *\+ (FIXED|PLACED) \( / { \
+		for (i = 1; $$i != "("; i++); $$(i + 1) += 100000; $$0 = "        " $$0; \
+		print pin > pinfile; done = 1 } \
+	{ print } \
+	END { if (!done) exit 1 }' $(TOP_LAYER_DEF) > $(1)
+
+# Four bad copies: a TopMetal1 wire, a TopVia1 via, a pin port off its bond pad, and a via that no
+# LEF defines. The check must fail on each and name the net or pin, or the via it cannot read.
+top-layer-check-bad:
+	$(call add_path,NEW TopMetal1 ( @x @y ) ( @x2 @y ),$(CHECK_DIR)/top_layer_wire.def)
+	$(call add_path,NEW Metal5 ( @x @y ) TopVia1EWNS,$(CHECK_DIR)/top_layer_via.def)
+	$(call move_port,$(CHECK_DIR)/top_layer_port.def)
+	$(call add_path,NEW Metal2 ( @x @y ) Via9_XX,$(CHECK_DIR)/top_layer_unknown.def)
+	for bad in wire via port unknown; do \
+		if $(call top_layer,$(CHECK_DIR)/top_layer_$$bad.def,$(CHECK_DIR)/top_layer_$$bad.log); then \
+			echo "top layer check passed the added $$bad"; exit 1; fi; \
+		grep -E '^FAIL|^top layer check' $(CHECK_DIR)/top_layer_$$bad.log; \
+	done
+	net=$$(cat $(CHECK_DIR)/top_layer_wire.def.net); \
+		grep -q -F "FAIL  net $$net (SIGNAL) TopMetal1 wire" $(CHECK_DIR)/top_layer_wire.log && \
+		grep -q -F "FAIL  net $$net (SIGNAL) TopVia1 via TopVia1EWNS" $(CHECK_DIR)/top_layer_via.log && \
+		grep -q -F "FAIL  pin $$(cat $(CHECK_DIR)/top_layer_port.def.pin) TopMetal2 port" $(CHECK_DIR)/top_layer_port.log && \
+		grep -q -F "net $$net: statement at line" $(CHECK_DIR)/top_layer_unknown.log && \
+		grep -q -F "unknown via Via9_XX" $(CHECK_DIR)/top_layer_unknown.log
+	rm -f $(foreach bad,wire via port unknown,$(CHECK_DIR)/top_layer_$(bad).def)
