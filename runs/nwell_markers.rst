@@ -26,7 +26,8 @@ NWell nets from its connectivity (NWell, N+ tap, Cont, Metal1 and up) and flags 
 shapes of different nets closer than 1.8 um. Its second part, against PWell block, finds
 nothing because the chip has no PWell block. Inside the kit's macro the array columns are
 1.66 um apart, which is allowed only because all of them are one net. The 260 columns carry
-2,596 N+ taps with 5,412 contacts (about nine taps a column), which tie them to the supply.
+2,596 N+ taps with 5,412 contacts (nine in each of the 256 wide columns and 73 in each of the
+four narrow ones), which tie them to the supply.
 
 Cause
 -----
