@@ -28,27 +28,30 @@ proc overlaps {a b} {
 }
 
 # PADS
-# Per edge, in order of rising x (north, south) or rising y (east, west): the signal pads in the
-# plan's order, with the supply pads counted by kind.
-set plan_signals(north) {clk_core spi_sck spi_cs_n spi_mosi spi_miso rst_n irq clk_host}
-set plan_signals(east) {
-  vid_data[11] vid_data[10] vid_data[9] vid_data[8] vid_data[7] vid_data[6] vid_data[5]
-  vid_data[4] vid_data[3] vid_data[2] vid_data[1] vid_data[0] vid_fval vid_lval vid_clk
+# Per edge, in order of rising x (north, south) or rising y (east, west), each pad by its port or
+# its supply.
+set plan_pads(north) {
+  VDD VSS clk_core IOVDD spi_sck spi_cs_n spi_mosi spi_miso IOVSS rst_n irq VDD VSS IOVDD VDD VSS clk_host
 }
-set plan_signals(south) {
-  dphy_d0_p dphy_d0_n dphy_d1_p dphy_d1_n dphy_ck_p dphy_ck_n dphy_rext
-  dphy_vdda[0] dphy_vdda[1] dphy_vssa[0] dphy_vssa[1]
+set plan_pads(east) {
+  vid_data[11] vid_data[10] vid_data[9] vid_data[8] vid_data[7] IOVDD vid_data[6] vid_data[5] vid_data[4]
+  vid_data[3] vid_data[2] IOVSS vid_data[1] vid_data[0] vid_fval vid_lval vid_clk
 }
-set plan_signals(west) {
-  test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+set plan_pads(south) {
+  dphy_d0_p dphy_d0_n dphy_d1_p dphy_d1_n dphy_ck_p dphy_ck_n dphy_rext dphy_vdda[0] dphy_vdda[1]
+  dphy_vssa[0] dphy_vssa[1] VDD VSS IOVDD IOVSS VDD VSS
 }
-set plan_supplies(north) {VDD 3 VSS 3 IOVDD 2 IOVSS 1}
-set plan_supplies(east) {VDD 0 VSS 0 IOVDD 1 IOVSS 1}
-set plan_supplies(south) {VDD 2 VSS 2 IOVDD 1 IOVSS 1}
-set plan_supplies(west) {VDD 3 VSS 3 IOVDD 0 IOVSS 1}
+set plan_pads(west) {
+  VDD VSS test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] VDD VSS IOVSS
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] VDD VSS
+}
 array set supply_kind {
   sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS
 }
+set plan_cell(sg13g2_IOPadIn) {clk_core clk_host spi_sck spi_cs_n spi_mosi rst_n test_mode scan_en scan_in}
+set plan_cell(sg13g2_IOPadOut16mA) {spi_miso irq scan_out}
+set plan_cell(sg13g2_IOPadOut30mA) {vid_data vid_fval vid_lval vid_clk}
+set plan_cell(sg13g2_IOPadAnalog) {dphy_*}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -73,6 +76,18 @@ foreach inst [$block getInsts] {
         set label [$bterm getName]
       }
     }
+    regsub {\[[0-9]+\]$} $label {} base
+    set planned ""
+    foreach {cell ports} [array get plan_cell] {
+      foreach pattern $ports {
+        if {[string match $pattern $base]} {
+          set planned $cell
+        }
+      }
+    }
+    if {$planned ne [$master getName]} {
+      fail "pad [$inst getName] of $label is [$master getName], planned [expr {$planned eq "" ? "none" : $planned}]"
+    }
   }
   lappend edge_pads($edge) [list $along $label [$inst getName]]
 }
@@ -80,31 +95,23 @@ foreach edge {north east south west} {
   if {![info exists edge_pads($edge)]} {
     set edge_pads($edge) {}
   }
-  set signals {}
-  array unset count
+  set labels {}
   foreach item [lsort -integer -index 0 $edge_pads($edge)] {
-    set label [lindex $item 1]
-    if {[lsearch {VDD VSS IOVDD IOVSS} $label] >= 0} {
-      incr count($label)
-    } else {
-      lappend signals $label
-    }
+    lappend labels [lindex $item 1]
   }
-  set pad_count [llength $edge_pads($edge)]
-  if {$pad_count != 17} {
-    fail "$edge edge has $pad_count pads, not 17"
-  } else {
-    pass "$edge edge has 17 pads"
+  set planned [lrange $plan_pads($edge) 0 end]
+  if {$labels eq $planned} {
+    pass "$edge edge: [llength $labels] pads in the plan's order"
+    continue
   }
-  if {[join $signals " "] ne [join [concat $plan_signals($edge)] " "]} {
-    fail "$edge edge signal pads run [join $signals { }]"
-  } else {
-    pass "$edge edge signal pads in the plan's order"
+  if {[llength $labels] != [llength $planned]} {
+    fail "$edge edge has [llength $labels] pads, planned [llength $planned]"
   }
-  foreach {kind expected} $plan_supplies($edge) {
-    set found [expr {[info exists count($kind)] ? $count($kind) : 0}]
-    if {$found != $expected} {
-      fail "$edge edge has $found $kind pads, not $expected"
+  for {set position 1} {$position <= max([llength $labels], [llength $planned])} {incr position} {
+    set label [lindex $labels $position-1]
+    set expected [lindex $planned $position-1]
+    if {$label ne $expected} {
+      fail "$edge edge pad $position is [expr {$label eq "" ? "missing" : $label}], planned [expr {$expected eq "" ? "none" : $expected}]"
     }
   }
 }

@@ -104,7 +104,8 @@ floorplan-check: $(FLOW_DIR)/place.odb
 	$(OPENROAD) -no_init -exit checks/floorplan_check.tcl > $(FLOW_DIR)/floorplan_check.log 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL)|^floorplan check|^Error' $(FLOW_DIR)/floorplan_check.log; exit $$status
 
-# The check must fail, and name the strip, on a layout whose first SRAM is moved 60 um east.
+# The check must fail, and name the strip, on a layout whose first SRAM is moved 60 um east, and
+# name both pads on one whose irq and scan_out[0] pads have changed places across two edges.
 floorplan-check-bad: $(FLOW_DIR)/place.odb
 	awk '!moved && /RM_IHPSG13_1P_512x64/ && /\( [0-9]+ [0-9]+ \)/ { \
 		match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
@@ -114,3 +115,13 @@ floorplan-check-bad: $(FLOW_DIR)/place.odb
 		> $(FLOW_DIR)/floorplan_check_bad.log 2>&1; then \
 		echo "floorplan check passed a moved SRAM"; exit 1; fi
 	grep -E '^FAIL.*(sram|row [1-4])' $(FLOW_DIR)/floorplan_check_bad.log
+	awk 'NR == FNR { if ($$2 == "u_pad_irq" || $$2 == "u_pad_scan_out_0") place[$$2] = substr($$0, index($$0, "(")); next } \
+		$$2 == "u_pad_irq" { sub(/\(.*/, place["u_pad_scan_out_0"]) } \
+		$$2 == "u_pad_scan_out_0" { sub(/\(.*/, place["u_pad_irq"]) } { print }' \
+		$(FLOW_DIR)/place.def $(FLOW_DIR)/place.def > $(FLOW_DIR)/place_swapped_pads.def
+	if CHECK_DEF=$(FLOW_DIR)/place_swapped_pads.def $(OPENROAD) -no_init -exit checks/floorplan_check.tcl \
+		> $(FLOW_DIR)/floorplan_check_pads_bad.log 2>&1; then \
+		echo "floorplan check passed swapped pads"; exit 1; fi
+	grep -E '^FAIL.*edge pad' $(FLOW_DIR)/floorplan_check_pads_bad.log
+	grep -q -E '^FAIL  north edge pad 11 is scan_out\[0\]' $(FLOW_DIR)/floorplan_check_pads_bad.log
+	grep -q -E '^FAIL  west edge pad 12 is irq' $(FLOW_DIR)/floorplan_check_pads_bad.log
