@@ -43,6 +43,38 @@ signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png
 	$(MAKE) -k checks checks-bad
 	exit $$(cat $(SIGNOFF_OUT)/berkane.exit)
 
+# HAND-OFF
+# The views of the routed chip for its users, each written from the flow's final database.
+HANDOFF_DIR ?= $(FLOW_DIR)/../handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+CHIP = $(HANDOFF_DIR)/berkane_chip
+HANDOFF_LAYOUT_VIEWS = $(CHIP).lef $(CHIP).v $(CHIP)_physical.v $(HANDOFF_CORNERS:%=$(CHIP)_%.spef)
+HANDOFF_VIEWS = $(CHIP).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNERS:%=$(CHIP)_%.lib) $(HANDOFF_MODES:%=$(CHIP)_%.sdc) \
+	$(HANDOFF_DIR)/pads.csv
+handoff_script = mkdir -p $(HANDOFF_DIR) && HANDOFF_DIR=$(HANDOFF_DIR) $(1) $(PNR) -exit handoff/$(2).tcl \
+	> $(HANDOFF_DIR)/$(3).log 2>&1 || (tail -20 $(HANDOFF_DIR)/$(3).log; exit 1)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(CHIP).gds: $(FLOW_DIR)/berkane_chip.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_LAYOUT_VIEWS) &: handoff/layout_views.tcl handoff/common.tcl $(FLOW_DIR)/eco.odb
+	$(call handoff_script,,layout_views,layout_views)
+
+# Each corner's model is written in a session of its own, because with several corners loaded
+# every model gets the slow corner's delays.
+$(CHIP)_%.lib: handoff/timing_model.tcl handoff/common.tcl $(CHIP)_%.spef $(SDC)
+	$(call handoff_script,HANDOFF_CORNER=$*,timing_model,timing_model_$*)
+
+$(CHIP)_%.sdc: handoff/mode_sdc.tcl handoff/common.tcl $(FLOW_DIR)/eco.odb constraints/berkane_%.sdc
+	$(call handoff_script,HANDOFF_MODE=$*,mode_sdc,mode_sdc_$*)
+
+$(HANDOFF_DIR)/pads.csv: handoff/pad_list.tcl $(FLOW_DIR)/eco.odb
+	$(call handoff_script,,pad_list,pad_list)
+
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check function ddr-order-check place floorplan-check floorplan-check-bad equiv-place early
 
