@@ -9,7 +9,7 @@ include checks/checks.mk
 SIGNOFF = signoff run signoff/berkane.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci cases cases-check model-test function early signoff handoff clean
+.PHONY: all ci cases cases-check model-test function early signoff handoff handoff-check handoff-check-bad clean
 
 all: place picture
 
@@ -44,10 +44,12 @@ signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png
 	exit $$(cat $(SIGNOFF_OUT)/berkane.exit)
 
 # HAND-OFF
-# The views of the routed chip for its users, each written from the flow's final database.
+# The views of the routed chip for its users, each written from the flow's final database and read
+# back by the tool that takes it.
 HANDOFF_DIR ?= $(FLOW_DIR)/../handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
 CHIP = $(HANDOFF_DIR)/berkane_chip
 HANDOFF_LAYOUT_VIEWS = $(CHIP).lef $(CHIP).v $(CHIP)_physical.v $(HANDOFF_CORNERS:%=$(CHIP)_%.spef)
 HANDOFF_VIEWS = $(CHIP).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNERS:%=$(CHIP)_%.lib) $(HANDOFF_MODES:%=$(CHIP)_%.sdc) \
@@ -74,6 +76,51 @@ $(CHIP)_%.sdc: handoff/mode_sdc.tcl handoff/common.tcl $(FLOW_DIR)/eco.odb const
 
 $(HANDOFF_DIR)/pads.csv: handoff/pad_list.tcl $(FLOW_DIR)/eco.odb
 	$(call handoff_script,,pad_list,pad_list)
+
+# Each read-back prints its pass and FAIL lines, and only its closing "passed" line passes it.
+handoff_check = mkdir -p $(HANDOFF_CHECK_DIR) && HANDOFF_DIR=$(HANDOFF_DIR) $(1) $(PNR) -exit handoff/$(2).tcl \
+	> $(HANDOFF_CHECK_DIR)/$(3).log 2>&1
+handoff_result = status=$$?; grep -E '^(pass|FAIL|      )|^[A-Za-z]+ check|^Error|worst' $(HANDOFF_CHECK_DIR)/$(1).log; \
+	[ $$status -eq 0 ] && grep -q '^$(2) check: passed' $(HANDOFF_CHECK_DIR)/$(1).log
+gds_check = mkdir -p $(HANDOFF_CHECK_DIR) && $(KLAYOUT) -zz -r handoff/check_gds.py -rd gds=$(1) -rd def_file=$(FLOW_DIR)/eco.def \
+	> $(HANDOFF_CHECK_DIR)/$(2).log 2>&1
+
+handoff-check: handoff
+	$(call handoff_check,,check_lef,lef); $(call handoff_result,lef,LEF)
+	$(call handoff_check,,check_netlist,netlist_physical); $(call handoff_result,netlist_physical,netlist)
+	$(call handoff_check,CHECK_NETLIST=$(CHIP).v CHECK_PHYSICAL=0,check_netlist,netlist); $(call handoff_result,netlist,netlist)
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_check,HANDOFF_CORNER=$$corner,check_timing,timing_$$corner); \
+		$(call handoff_result,timing_$$corner,timing) || exit 1; done
+	$(call handoff_check,,check_model,model); $(call handoff_result,model,model)
+	$(call gds_check,$(CHIP).gds,gds); $(call handoff_result,gds,GDS)
+
+# Each read-back must fail on a bad copy of its view: the LEF without the irq pin, the netlist
+# without one fill cell, the slow SPEF cut after half its nets, the typical model without the
+# arcs into irq and the slow model in place of the fast one, and the GDS without one SRAM.
+HANDOFF_BAD_DIR = $(HANDOFF_DIR)/bad
+handoff_must_fail = if $(1); then echo "$(2) check passed a bad input"; exit 1; fi; \
+	grep -E '^FAIL' $(HANDOFF_CHECK_DIR)/$(3).log; grep -q -E '$(4)' $(HANDOFF_CHECK_DIR)/$(3).log
+
+handoff-check-bad: handoff
+	mkdir -p $(HANDOFF_BAD_DIR)
+	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(CHIP).lef > $(HANDOFF_BAD_DIR)/berkane_chip.lef
+	$(call handoff_must_fail,$(call handoff_check,CHECK_LEF=$(HANDOFF_BAD_DIR)/berkane_chip.lef,check_lef,lef_bad),LEF,lef_bad,^FAIL  pins differ.*missing irq)
+	awk '!cut && /^ sg13g2_fill_8 / { cut = 1; next } { print }' $(CHIP)_physical.v > $(HANDOFF_BAD_DIR)/berkane_chip_physical.v
+	$(call handoff_must_fail,$(call handoff_check,CHECK_NETLIST=$(HANDOFF_BAD_DIR)/berkane_chip_physical.v,check_netlist,netlist_bad),netlist,netlist_bad,sg13g2_fill_8 [0-9]+ of)
+	awk -v nets=$$(grep -c '^\*D_NET' $(CHIP)_slow.spef) '/^\*D_NET/ && ++count > nets / 2 { exit } { print }' \
+		$(CHIP)_slow.spef > $(HANDOFF_BAD_DIR)/berkane_chip_slow.spef
+	$(call handoff_must_fail,$(call handoff_check,HANDOFF_CORNER=slow CHECK_SPEF=$(HANDOFF_BAD_DIR)/berkane_chip_slow.spef,check_timing,timing_bad),timing,timing_bad,loaded nets without parasitics)
+	cp $(CHIP)_slow.lib $(HANDOFF_BAD_DIR)/berkane_chip_slow.lib
+	awk '/^    pin\("irq"\)/ { in_pin = 1 } in_pin && /^      timing\(\)/ { skip = 1; depth = 0 } \
+		skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+		in_pin && /^    \}/ { in_pin = 0 } { print }' $(CHIP)_typ.lib > $(HANDOFF_BAD_DIR)/berkane_chip_typ.lib
+	sed 's/berkane_chip_slow/berkane_chip_fast/' $(CHIP)_slow.lib > $(HANDOFF_BAD_DIR)/berkane_chip_fast.lib
+	$(call handoff_must_fail,$(call handoff_check,CHECK_MODEL_DIR=$(HANDOFF_BAD_DIR),check_model,model_bad),model,model_bad,typ model: no arc into irq)
+	grep -q 'out of order' $(HANDOFF_CHECK_DIR)/model_bad.log
+	$(KLAYOUT) -zz -r handoff/drop_instance.py -rd gds=$(CHIP).gds -rd cell=RM_IHPSG13_1P_512x64_c2_bm_bist \
+		-rd output=$(HANDOFF_BAD_DIR)/berkane_chip.gds
+	$(call handoff_must_fail,$(call gds_check,$(HANDOFF_BAD_DIR)/berkane_chip.gds,gds_bad),GDS,gds_bad,RM_IHPSG13_1P_512x64_c2_bm_bist 11 of 12)
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check function ddr-order-check place floorplan-check floorplan-check-bad equiv-place early
