@@ -80,7 +80,7 @@ $(HANDOFF_DIR)/pads.csv: handoff/pad_list.tcl $(FLOW_DIR)/eco.odb
 # Each read-back prints its pass and FAIL lines, and only its closing "passed" line passes it.
 handoff_check = mkdir -p $(HANDOFF_CHECK_DIR) && HANDOFF_DIR=$(HANDOFF_DIR) $(1) $(PNR) -exit handoff/$(2).tcl \
 	> $(HANDOFF_CHECK_DIR)/$(3).log 2>&1
-handoff_result = status=$$?; grep -E '^(pass|FAIL|      )|^[A-Za-z]+ check|^Error|worst' $(HANDOFF_CHECK_DIR)/$(1).log; \
+handoff_result = status=$$?; grep -E '^(pass|FAIL|      )|^[A-Za-z]+ check|^Error|^(slow|typ|fast): ' $(HANDOFF_CHECK_DIR)/$(1).log; \
 	[ $$status -eq 0 ] && grep -q '^$(2) check: passed' $(HANDOFF_CHECK_DIR)/$(1).log
 gds_check = mkdir -p $(HANDOFF_CHECK_DIR) && $(KLAYOUT) -zz -r handoff/check_gds.py -rd gds=$(1) -rd def_file=$(FLOW_DIR)/eco.def \
 	> $(HANDOFF_CHECK_DIR)/$(2).log 2>&1

@@ -56,9 +56,23 @@ read_sdc $handoff_dir/${top}_func.sdc
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner $setup $hold]
-with_output_to_variable text {report_checks -path_delay max -to [get_ports {vid_data[0]}] -format end}
-if {![regexp {vid_data\[0\]} $text]} {
-  fail "$corner: no path ends at vid_data\[0\]"
+
+# Worst slack at the SPI and video pins. Every group must have a timed path.
+foreach {label side pins} {
+  "spi_mosi, spi_cs_n setup" max {-from {spi_mosi spi_cs_n}}
+  "spi_mosi, spi_cs_n hold" min {-from {spi_mosi spi_cs_n}}
+  "spi_miso setup" max {-to spi_miso}
+  "spi_miso hold" min {-to spi_miso}
+  "video pins setup" max {-to {vid_data[*] vid_fval vid_lval}}
+  "video pins hold" min {-to {vid_data[*] vid_fval vid_lval}}
+} {
+  lassign $pins direction ports
+  set path [find_timing_paths $direction [get_ports $ports] -path_delay $side]
+  if {[llength $path] == 0} {
+    fail "$corner: no timed path for $label"
+    continue
+  }
+  puts [format "%s: %-26s slack %7.3f ns" $corner $label [get_property [lindex $path 0] slack]]
 }
 
 finish timing

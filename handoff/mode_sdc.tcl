@@ -13,11 +13,14 @@ set_propagated_clock [all_clocks]
 write_sdc $handoff_dir/${top}_$mode.sdc
 
 # The writer names the slow pad library in the analog pad's derate. The library is left open
-# again, so that the file serves at every corner.
+# again, so that the file serves at every corner. The loads are written in the libraries' pF
+# without a unit, so the units are stated at the top, where a reader whose libraries differ
+# is warned.
 set sdc [open $handoff_dir/${top}_$mode.sdc]
 set text [read $sdc]
 close $sdc
 regsub -all {get_lib_cells \{[^/{}]+/} $text "get_lib_cells \{*/" text
+regsub {\ncurrent_design } $text "\nset_units -time ns -capacitance pF\ncurrent_design " text
 set sdc [open $handoff_dir/${top}_$mode.sdc w]
 puts -nonewline $sdc $text
 close $sdc
