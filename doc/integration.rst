@@ -11,31 +11,88 @@ Pad list
 --------
 
 Pads are numbered from a corner. The north and south edges count from the west, the east and
-west edges from the south. A signal pad is instance
-``u_pad_<port>`` (``u_pad_vid_data_11`` for a bus bit), and a supply pad is
-``u_pad_<supply>_<edge><n>``, numbered from the same corner (``u_pad_vdd_north0``).
+west edges from the south. A signal pad is instance ``u_pad_<port>`` (``u_pad_vid_data_11`` for
+a bus bit), and a supply pad is ``u_pad_<supply>_<edge><n>``, numbered from the same corner
+(``u_pad_vdd_north0``). The bond pad centres are in die coordinates, with the origin at the
+southwest corner of the die.
 
-===  ============  ============  ============  ============
-#    north         east          south         west
-===  ============  ============  ============  ============
-1    VDD           vid_data[11]  dphy_d0_p     VDD
-2    VSS           vid_data[10]  dphy_d0_n     VSS
-3    clk_core      vid_data[9]   dphy_d1_p     test_mode
-4    IOVDD         vid_data[8]   dphy_d1_n     scan_en
-5    spi_sck       vid_data[7]   dphy_ck_p     scan_in[0]
-6    spi_cs_n      IOVDD         dphy_ck_n     scan_in[1]
-7    spi_mosi      vid_data[6]   dphy_rext     scan_in[2]
-8    spi_miso      vid_data[5]   dphy_vdda[0]  scan_in[3]
-9    IOVSS         vid_data[4]   dphy_vdda[1]  VDD
-10   rst_n         vid_data[3]   dphy_vssa[0]  VSS
-11   irq           vid_data[2]   dphy_vssa[1]  IOVSS
-12   VDD           IOVSS         VDD           scan_out[0]
-13   VSS           vid_data[1]   VSS           scan_out[1]
-14   IOVDD         vid_data[0]   IOVDD         scan_out[2]
-15   VDD           vid_fval      IOVSS         scan_out[3]
-16   VSS           vid_lval      VDD           VDD
-17   clk_host      vid_clk       VSS           VSS
-===  ============  ============  ============  ============
+The table is the pad list of the signoff-4 layout. ``handoff/pad_list.tcl`` wrote it from the
+routed database as ``build/handoff/pads.csv`` (``make handoff``), and ``handoff/pad_table.py``
+turned the CSV into this table. The floorplan check holds every pad to this edge, place and cell,
+and fails on a layout with two pads swapped.
+
+=====  =====  ==================  ===================  ================  =============  =============  ===========
+edge   order  pad                 cell                 net               bond pad x um  bond pad y um  group
+=====  =====  ==================  ===================  ================  =============  =============  ===========
+north  1      u_pad_vdd_north0    sg13g2_IOPadVdd      ``VDD``           444.0          2928.0         core supply
+north  2      u_pad_vss_north0    sg13g2_IOPadVss      ``VSS``           609.0          2928.0         core supply
+north  3      u_pad_clk_core      sg13g2_IOPadIn       ``clk_core``      773.0          2928.0         signal
+north  4      u_pad_iovdd_north0  sg13g2_IOPadIOVdd    ``IOVDD``         938.0          2928.0         I/O supply
+north  5      u_pad_spi_sck       sg13g2_IOPadIn       ``spi_sck``       1102.0         2928.0         signal
+north  6      u_pad_spi_cs_n      sg13g2_IOPadIn       ``spi_cs_n``      1267.0         2928.0         signal
+north  7      u_pad_spi_mosi      sg13g2_IOPadIn       ``spi_mosi``      1431.0         2928.0         signal
+north  8      u_pad_spi_miso      sg13g2_IOPadOut16mA  ``spi_miso``      1596.0         2928.0         signal
+north  9      u_pad_iovss_north0  sg13g2_IOPadIOVss    ``IOVSS``         1760.0         2928.0         I/O supply
+north  10     u_pad_rst_n         sg13g2_IOPadIn       ``rst_n``         1924.0         2928.0         signal
+north  11     u_pad_irq           sg13g2_IOPadOut16mA  ``irq``           2089.0         2928.0         signal
+north  12     u_pad_vdd_north1    sg13g2_IOPadVdd      ``VDD``           2253.0         2928.0         core supply
+north  13     u_pad_vss_north1    sg13g2_IOPadVss      ``VSS``           2418.0         2928.0         core supply
+north  14     u_pad_iovdd_north1  sg13g2_IOPadIOVdd    ``IOVDD``         2582.0         2928.0         I/O supply
+north  15     u_pad_vdd_north2    sg13g2_IOPadVdd      ``VDD``           2747.0         2928.0         core supply
+north  16     u_pad_vss_north2    sg13g2_IOPadVss      ``VSS``           2911.0         2928.0         core supply
+north  17     u_pad_clk_host      sg13g2_IOPadIn       ``clk_host``      3076.0         2928.0         signal
+east   1      u_pad_vid_data_11   sg13g2_IOPadOut30mA  ``vid_data[11]``  3415.0         417.0          signal
+east   2      u_pad_vid_data_10   sg13g2_IOPadOut30mA  ``vid_data[10]``  3415.0         555.0          signal
+east   3      u_pad_vid_data_9    sg13g2_IOPadOut30mA  ``vid_data[9]``   3415.0         692.0          signal
+east   4      u_pad_vid_data_8    sg13g2_IOPadOut30mA  ``vid_data[8]``   3415.0         830.0          signal
+east   5      u_pad_vid_data_7    sg13g2_IOPadOut30mA  ``vid_data[7]``   3415.0         967.0          signal
+east   6      u_pad_iovdd_east0   sg13g2_IOPadIOVdd    ``IOVDD``         3415.0         1104.0         I/O supply
+east   7      u_pad_vid_data_6    sg13g2_IOPadOut30mA  ``vid_data[6]``   3415.0         1242.0         signal
+east   8      u_pad_vid_data_5    sg13g2_IOPadOut30mA  ``vid_data[5]``   3415.0         1379.0         signal
+east   9      u_pad_vid_data_4    sg13g2_IOPadOut30mA  ``vid_data[4]``   3415.0         1517.0         signal
+east   10     u_pad_vid_data_3    sg13g2_IOPadOut30mA  ``vid_data[3]``   3415.0         1654.0         signal
+east   11     u_pad_vid_data_2    sg13g2_IOPadOut30mA  ``vid_data[2]``   3415.0         1791.0         signal
+east   12     u_pad_iovss_east0   sg13g2_IOPadIOVss    ``IOVSS``         3415.0         1929.0         I/O supply
+east   13     u_pad_vid_data_1    sg13g2_IOPadOut30mA  ``vid_data[1]``   3415.0         2066.0         signal
+east   14     u_pad_vid_data_0    sg13g2_IOPadOut30mA  ``vid_data[0]``   3415.0         2203.0         signal
+east   15     u_pad_vid_fval      sg13g2_IOPadOut30mA  ``vid_fval``      3415.0         2341.0         signal
+east   16     u_pad_vid_lval      sg13g2_IOPadOut30mA  ``vid_lval``      3415.0         2478.0         signal
+east   17     u_pad_vid_clk       sg13g2_IOPadOut30mA  ``vid_clk``       3415.0         2616.0         signal
+south  1      u_pad_dphy_d0_p     sg13g2_IOPadAnalog   ``dphy_d0_p``     399.0          105.0          analog
+south  2      u_pad_dphy_d0_n     sg13g2_IOPadAnalog   ``dphy_d0_n``     511.0          105.0          analog
+south  3      u_pad_dphy_d1_p     sg13g2_IOPadAnalog   ``dphy_d1_p``     623.0          105.0          analog
+south  4      u_pad_dphy_d1_n     sg13g2_IOPadAnalog   ``dphy_d1_n``     736.0          105.0          analog
+south  5      u_pad_dphy_ck_p     sg13g2_IOPadAnalog   ``dphy_ck_p``     848.0          105.0          analog
+south  6      u_pad_dphy_ck_n     sg13g2_IOPadAnalog   ``dphy_ck_n``     960.0          105.0          analog
+south  7      u_pad_dphy_rext     sg13g2_IOPadAnalog   ``dphy_rext``     1072.0         105.0          analog
+south  8      u_pad_dphy_vdda_0   sg13g2_IOPadAnalog   ``dphy_vdda[0]``  1185.0         105.0          analog
+south  9      u_pad_dphy_vdda_1   sg13g2_IOPadAnalog   ``dphy_vdda[1]``  1297.0         105.0          analog
+south  10     u_pad_dphy_vssa_0   sg13g2_IOPadAnalog   ``dphy_vssa[0]``  1409.0         105.0          analog
+south  11     u_pad_dphy_vssa_1   sg13g2_IOPadAnalog   ``dphy_vssa[1]``  1522.0         105.0          analog
+south  12     u_pad_vdd_south0    sg13g2_IOPadVdd      ``VDD``           1821.0         105.0          core supply
+south  13     u_pad_vss_south0    sg13g2_IOPadVss      ``VSS``           2058.0         105.0          core supply
+south  14     u_pad_iovdd_south0  sg13g2_IOPadIOVdd    ``IOVDD``         2294.0         105.0          I/O supply
+south  15     u_pad_iovss_south0  sg13g2_IOPadIOVss    ``IOVSS``         2531.0         105.0          I/O supply
+south  16     u_pad_vdd_south1    sg13g2_IOPadVdd      ``VDD``           2767.0         105.0          core supply
+south  17     u_pad_vss_south1    sg13g2_IOPadVss      ``VSS``           3004.0         105.0          core supply
+west   1      u_pad_vdd_west0     sg13g2_IOPadVdd      ``VDD``           105.0          417.0          core supply
+west   2      u_pad_vss_west0     sg13g2_IOPadVss      ``VSS``           105.0          555.0          core supply
+west   3      u_pad_test_mode     sg13g2_IOPadIn       ``test_mode``     105.0          692.0          signal
+west   4      u_pad_scan_en       sg13g2_IOPadIn       ``scan_en``       105.0          830.0          signal
+west   5      u_pad_scan_in_0     sg13g2_IOPadIn       ``scan_in[0]``    105.0          967.0          signal
+west   6      u_pad_scan_in_1     sg13g2_IOPadIn       ``scan_in[1]``    105.0          1104.0         signal
+west   7      u_pad_scan_in_2     sg13g2_IOPadIn       ``scan_in[2]``    105.0          1242.0         signal
+west   8      u_pad_scan_in_3     sg13g2_IOPadIn       ``scan_in[3]``    105.0          1379.0         signal
+west   9      u_pad_vdd_west1     sg13g2_IOPadVdd      ``VDD``           105.0          1517.0         core supply
+west   10     u_pad_vss_west1     sg13g2_IOPadVss      ``VSS``           105.0          1654.0         core supply
+west   11     u_pad_iovss_west0   sg13g2_IOPadIOVss    ``IOVSS``         105.0          1791.0         I/O supply
+west   12     u_pad_scan_out_0    sg13g2_IOPadOut16mA  ``scan_out[0]``   105.0          1929.0         signal
+west   13     u_pad_scan_out_1    sg13g2_IOPadOut16mA  ``scan_out[1]``   105.0          2066.0         signal
+west   14     u_pad_scan_out_2    sg13g2_IOPadOut16mA  ``scan_out[2]``   105.0          2203.0         signal
+west   15     u_pad_scan_out_3    sg13g2_IOPadOut16mA  ``scan_out[3]``   105.0          2341.0         signal
+west   16     u_pad_vdd_west2     sg13g2_IOPadVdd      ``VDD``           105.0          2478.0         core supply
+west   17     u_pad_vss_west2     sg13g2_IOPadVss      ``VSS``           105.0          2616.0         core supply
+=====  =====  ==================  ===================  ================  =============  =============  ===========
 
 clk_host stands at the east end of the north edge and vid_clk at the north end of the east edge,
 so the host clock enters next to the output pads that it times. The D-PHY pads stand each below
@@ -86,6 +143,161 @@ feed the core ring inside the pads, which supplies the D-PHY's digital side (8 m
 D-PHY's analog supply is its own. It reaches only the macro's VDDA and VSSA pins and must come
 from a separate 1.2 V supply on the board.
 
+Clocks and resets at the pins
+-----------------------------
+
+The input clocks enter through sg13g2_IOPadIn pads on the north edge. The four source clocks are
+asynchronous to each other, and the constraints take each with a 50% duty cycle.
+
+==========  =========  =====================  ====================  ===================================
+pin         direction  functional mode        scan shift            note
+==========  =========  =====================  ====================  ===================================
+clk_core    in         115 MHz (8.695 ns)     25 MHz (40 ns)        core, SRAMs, registers
+clk_host    in         50 MHz (20 ns)         replaced by clk_core  output FIFO read side, DDR cells
+spi_sck     in         up to 20 MHz (50 ns)   replaced by clk_core  idles low (SPI mode 0)
+vid_clk     out        50 MHz, from clk_host  not timed             free running, also in output reset
+rst_n       in         asynchronous, low      held high by tester   chip reset
+==========  =========  =====================  ====================  ===================================
+
+The byte clock (80 MHz, 12.5 ns) comes from the D-PHY's BYTE_CLK pin and never reaches a pin of
+the chip. In scan shift test_mode selects clk_core at every clock mux, so one clock shifts all
+four chains.
+
+vid_clk and the video pins leave through identical DDR cells on both edges of clk_host. The duty
+cycle of clk_host therefore passes straight to vid_clk and to the data halves, and the board must
+keep it close to 50%.
+
+rst_n is asserted asynchronously in every domain. Each domain releases it through its own
+two-flop synchronizer, so a domain leaves reset two of its own clock edges after rst_n rises.
+The byte domain leaves reset only once BYTE_CLK runs. In test_mode the synchronizers are
+bypassed and every domain reset follows rst_n directly.
+
+Power-up order
+--------------
+
+We have no sequencing rule from the kit's I/O cells and have checked none, so the order below is
+what the logic needs and the supply order itself is open.
+
+#. Bring up IOVDD (3.3 V) and VDD (1.2 V) with rst_n held low, spi_cs_n high, and test_mode and
+   scan_en low.
+#. Bring up the D-PHY's analog supply (dphy_vdda, 1.2 V) before the receiver is enabled.
+#. Start clk_core and clk_host, and release rst_n once both run. vid_clk runs from then on, and
+   vid_lval and vid_fval stay low until the first frame.
+#. Over SPI, write CONTROL.settle while CONTROL.phy_enable is 0, then set phy_enable, then set
+   CONTROL.enable. A frame start is taken only after enable is set (BERKANE-NLM interface,
+   Registers).
+
+SPI
+---
+
+The SPI port is a slave in mode 0 (CPOL = 0, CPHA = 0). Frames, register map and read latency
+are given in the interface specification (BERKANE-NLM interface, SPI). The constraints of mode
+func time the pins to these figures:
+
+=====================================================  ==============
+figure                                                 value
+=====================================================  ==============
+spi_sck period                                         50 ns or more
+spi_mosi and spi_cs_n setup before the rising edge     10 ns
+spi_mosi and spi_cs_n hold after the rising edge       5 ns
+spi_cs_n fall before the first rising edge, SCK low    10 ns or more
+spi_miso valid after the falling edge                  15 ns
+load on spi_miso                                       10 pF
+=====================================================  ==============
+
+The spi_cs_n row matters because the falling-edge SPI flops are released from their clear by
+chip select, and their timing exception rests on that order (BERKANE-NLM plan, Timing
+exceptions).
+
+On the hand-off views of the signoff-4 layout, the timing read-back of ``make handoff-check``
+finds these margins at the pins:
+
+=====================================  ========  ========  ========
+slack (ns)                             slow      typical   fast
+=====================================  ========  ========  ========
+spi_mosi, spi_cs_n setup               7.203     7.686     7.971
+spi_mosi, spi_cs_n hold                5.487     5.294     5.181
+spi_miso setup                         5.155     8.391     10.060
+spi_miso hold                          31.964    29.064    27.641
+=====================================  ========  ========  ========
+
+Video output window
+-------------------
+
+vid_data[11:0], vid_fval and vid_lval must switch within 1.0 ns of each vid_clk edge at the
+pins, into 10 pF, with the 0.6 ns setup uncertainty of vid_clk and 5% derates. Each pin is
+timed against the vid_clk edge that the same clk_host edge makes. Setup is missed at every
+corner and hold at the slow corner. These figures are from run signoff-4 (commit 19f6258). Work
+on the window is under way, and its results will replace them.
+
+======================  ========  ========  ========
+slack (ns)              slow      typical   fast
+======================  ========  ========  ========
+setup, 1.0 ns window    -0.707    -0.493    -0.323
+hold, 1.0 ns window     -0.044    +0.128    +0.271
+======================  ========  ========  ========
+
+The kit's Out30mA pad alone takes about 4 ns into 10 pF at the slow corner, so the 5% derate on
+it nearly uses up the 0.4 ns that the uncertainty leaves (BERKANE-NLM plan, Output window). A
+receiver that samples the data on the vid_clk edges must allow for the miss in the table. The
+timing read-back of ``make handoff-check`` finds the same window on the hand-off views to
+within 5 ps.
+
+Board load and drivers
+----------------------
+
+Timing assumes the same board at every pin. A different board moves the figures above.
+
+==================================================  =======  ==========================================
+pins                                                load     driver
+==================================================  =======  ==========================================
+every output (vid_*, spi_miso, irq, scan_out[3:0])  10 pF    the chip's pad (Out30mA on the east edge,
+                                                             Out16mA on the north and west edges)
+every input, clocks included                        none     sg13g2_buf_4
+dphy_* pins                                         none     none, the analog lanes are not timed
+==================================================  =======  ==========================================
+
+The output pads' own Liberty limits (1.2 ns transition, 2.1 to 2.6 pF) lie below 10 pF. Their
+delay tables reach 10 to 30 pF, and sign-off holds the pads to the tables' range at that load.
+The chip's Liberty models leave the input driver out (see Hand-off views), so a parent design
+applies its own.
+
+Supply pads and current
+-----------------------
+
+The table gives the DC current of every core supply pad on the workload of run signoff-4, from
+sign-off's current map, as the pad EM check (``checks/pad_em_check.py``) reads it. Pads are
+listed from the edge's first, with the edge's total in parentheses. Each pad's limit is its
+TopMetal2 connection at the technology LEF's DC current density of 16 mA/um, 65 um for a VDD pad
+(1,040 mA) and 70 um for a VSS pad (1,120 mA).
+
+======  =====================================  =====================================  =====  =====
+edge    VDD pads, mA                           VSS pads, mA                           IOVDD  IOVSS
+======  =====================================  =====================================  =====  =====
+north   2.293, 0.624, 14.272 (17.2)            0.283, 0.492, 12.695 (13.5)            2      1
+east    none                                   none                                   1      1
+south   0.091, 14.581 (14.7)                   0.107, 14.276 (14.4)                   1      1
+west    5.027, 24.660, 12.091 (41.8)           8.144, 24.531, 13.736 (46.4)           0      1
+======  =====================================  =====================================  =====  =====
+
+The worst pad carries 24.7 mA (u_pad_vdd_west1) against 1,040 mA. The workload's power is
+108.4 mW in run signoff-4, which includes the D-PHY's 9.6 mW, an estimate. The I/O supply pads
+are not in the check, so no current is given for them.
+
+IR drop
+-------
+
+Static IR drop on the workload of run signoff-4, against the limit of 3% of 1.2 V (36 mV):
+
+======  ==========  ========
+rail    drop        of 1.2 V
+======  ==========  ========
+VDD     14.4 mV     1.20%
+VSS     13.3 mV     1.11%
+======  ==========  ========
+
+Both figures include the D-PHY's 8 mA, which is an estimate.
+
 D-PHY views
 -----------
 
@@ -95,11 +307,13 @@ below, and each view states that it is an estimate.
 
 The LEF is a CLASS BLOCK of 1240 x 720 um:
 
-* digital pins on the east edge, Metal3, 3.36 um pitch from y = 651.84 um downward in the order
-  SETTLE[5:0], ENABLE, CLK_ACTIVE, RX_ERR_SOT, RX_SYNC, RX_VALID0, RX_DATA0[7:0], BYTE_CLK,
-  RX_DATA1[7:0], RX_VALID1, with an empty slot on each side of BYTE_CLK
-* analog pins on the south edge, Metal2, 112.32 um pitch from x = 56.16 um in the order DP0,
-  DN0, DP1, DN1, CKP, CKN, REXT, VDDA0, VDDA1, VSSA0, VSSA1 (USE ANALOG)
+* digital pins on the east edge (x = 1600.00 um in the die), Metal3, 3.36 um pitch from
+  y = 651.84 um in the macro (1014.72 um in the die) downward in the order SETTLE[5:0], ENABLE,
+  CLK_ACTIVE, RX_ERR_SOT, RX_SYNC, RX_VALID0, RX_DATA0[7:0], BYTE_CLK, RX_DATA1[7:0], RX_VALID1,
+  with an empty slot on each side of BYTE_CLK
+* analog pins on the south edge (y = 362.88 um in the die), Metal2, 112.32 um pitch from
+  x = 56.16 um in the macro (416.16 um in the die) in the order DP0, DN0, DP1, DN1, CKP, CKN,
+  REXT, VDDA0, VDDA1, VSSA0, VSSA1 (USE ANALOG)
 * VDD and VSS, alternating, as twelve TopMetal1 pins on the north edge and six TopMetal2 pins
   on the east edge
 * an obstruction over the whole macro on Metal1 to TopMetal2, cut back around each pin by
@@ -129,36 +343,106 @@ analog pin capacitance          0.5 pF, bond pad excluded                  our e
 digital supply                  8 mA at 1.2 V, 9.6 mW from core VDD        analog team
 ==============================  =========================================  =================
 
+Every figure of ours that rests on these is an estimate too: the byte-clock capture margins
+(BERKANE-NLM plan, Byte-clock capture), the timing of clk_byte in every run, the workload
+power, the supply pad currents and the IR drop above.
+
 Every D-PHY pin is wired to its pad cell's padres pin. In the kit's netlist padres reaches the
 pad through the secondary protection, a 587 ohm resistor. That is too much for the 640 Mb/s
 lanes, for the bias resistor on REXT and for the analog supply, so the connection must be agreed
 with the analog team before tape-out.
 
+Because the macro's layout is not in our GDS, the route stage puts an antenna diode beside each
+of its input pins and beside every gate that it drives (28 in run signoff-4).
+
+The analog team must confirm:
+
+* the size, the pin order, the pin positions and the layers of the LEF
+* the byte data window of 1.0 to 4.4 ns after BYTE_CLK, the drive and the load limit
+* the digital supply current of 8 mA from core VDD
+* the analog supply on dphy_vdda and dphy_vssa, and its order against VDD at power-up
+* the connection of the lanes, REXT and the analog supply through the pad's 587 ohm secondary
+  protection resistor, or the pad or connection that replaces it
+* that their input gates and output drivers need no diode beyond those above
+
 Hand-off views
 --------------
 
-The flow runs through placement today. These targets exist, and each writes into build/:
+The flow runs from synthesis to the routed chip with its fill, merged into one GDS with the pad
+ring, the bond pads, the SRAMs and the seal ring (``make gds``). ``make handoff`` writes the
+chip's views into ``build/handoff`` from the routed database of the same build, with the scripts
+in ``handoff/``. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 44 28
 
-   * - target
-     - files
+   * - file
      - contents
-   * - ``make synth``
-     - synth/berkane_chip.v
-     - gate-level netlist at LANES = 2, with the pads and the PHY
-   * - ``make place``
-     - flow/place.def, flow/place.odb, flow/place.v
-     - placed layout and its netlist, scan chains stitched
-   * - ``make equiv-place``
-     -
-     - the placed netlist, scan included, proved equal to the RTL
+     - read back by
+   * - berkane_chip.gds
+     - the merged chip GDS of ``make gds``, the D-PHY a black box with its LEF pins
+     - KLayout, every routed instance counted by master
+   * - berkane_chip.lef
+     - abstract of the die (3520 x 3033 um), 48 pins on the bond pads' TopMetal2 (44 signal, 4
+       supply), every used layer obstructed
+     - the router, with the technology LEF
+   * - berkane_chip.v, berkane_chip_physical.v
+     - gate-level netlist without and with the physical cells (fill, antenna diodes, I/O
+       fillers and corners)
+     - the router against the cells' LEF, every routed instance counted by master
+   * - berkane_chip_slow.spef, _typ.spef, _fast.spef
+     - parasitics at each corner
+     - the timer, every loaded net annotated
+   * - berkane_chip_slow.lib, _typ.lib, _fast.lib
+     - timing models of mode func at each corner
+     - the timer, arcs into every timed pin, a path from clk_host to vid_clk
+   * - berkane_chip_func.sdc, berkane_chip_shift.sdc
+     - the constraints of each mode as the sign-off times them, clocks propagated
+     - the timer, with the netlist and SPEF
+   * - pads.csv
+     - the pad list
+     - the floorplan check holds the layout to the plan
 
-The constraints of the two modes (constraints/berkane_func.sdc and berkane_shift.sdc) and the
-D-PHY views above are in the repository. A clock-tree stage (``make cts``) follows placement, and
-its timing is not closed yet. Routing, the GDS merge with seal ring and fill, extraction and the
-chip's own LEF and Liberty views are being written, so no view from a routed layout exists yet.
+``make handoff-check`` reads each view back, and a read-back that cannot run fails.
+``make handoff-check-bad`` shows each one failing on a bad copy of its view: a LEF without the irq
+pin, a netlist without one fill cell, a SPEF cut after half its nets, a model without the arcs
+into irq and a fast model with the slow delays, and a GDS without one SRAM.
+
+Notes on the views:
+
+* The extraction uses the route stage's rules, which hold one nominal model. The typical SPEF
+  is that extraction. The slow and fast files scale its resistance and capacitance by 1.12 and
+  0.88, which is how far the kit's max and min rule sets stand from their nominal set on the
+  signoff-4 layout (+11.4% and -11.8% in capacitance, +11.7% and -11.7% in resistance).
+* The SPEF names the pins of the antenna diodes, so it is read with berkane_chip_physical.v.
+  With berkane_chip.v the timer drops those pins and leaves 17 nets with a diode only partly
+  annotated.
+* Each model is written in a session of its own at its corner, because with several corners
+  loaded every model gets the slow delays. The models are written from the constraints of mode
+  func without set_driving_cell, which would otherwise be counted into every arc from an input.
+  A parent design applies its own drivers and loads.
+* The SDC names the analog pad's cells by ``*/sg13g2_IOPadAnalog``, so it serves at every
+  corner's libraries. It states its units (ns, pF), and the timer warns where a reader's
+  libraries use others.
+
+On the signoff-4 layout, ``make handoff``, ``handoff-check`` and ``handoff-check-bad`` take 21 s,
+11 s and 16 s at THREADS=2. The read-back gives these figures for mode func, beside those of
+run signoff-4:
+
+=====================================  ==========  ==========  ==========
+read-back                              slow        typical     fast
+=====================================  ==========  ==========  ==========
+worst setup, hand-off views (ns)       -0.705      -0.490      -0.321
+worst setup, run signoff-4 (ns)        -0.707      -0.493      -0.323
+worst hold, hand-off views (ns)        -0.043      +0.132      +0.113
+worst hold, run signoff-4 (ns)         -0.044      +0.128      +0.109
+model, clk_host to vid_clk (ns)        5.263       3.201       2.159
+=====================================  ==========  ==========  ==========
+
+The instance count of the GDS and of the netlist with physical cells is 247,303, the routed
+layout's, and 73,633 without the physical cells. 129 drivers have no parasitics, every one of
+them an unused output with no load (128 SRAM data outputs and the D-PHY's CLK_ACTIVE).
 
 The D-PHY stays a black box in every view we produce. The analog team's GDS is merged at the
 macro's place, and its LVS and DRC are theirs.
@@ -166,9 +450,10 @@ macro's place, and its LVS and DRC are theirs.
 Open items
 ----------
 
+* The output window of the video port is missed, setup at every corner and hold at the slow
+  corner (see Video output window).
 * Simultaneous switching on the east edge is not checked. Its 15 Out30mA pads share one
   IOVDD/IOVSS pair on that edge with the rest of the ring.
-* The output window of the video port fails at placement and is still open (Design review,
-  finding 11).
+* The supply order at power-up and the current of the I/O supply pads are not checked.
 * The analog supply domain of the D-PHY, and the D-PHY's own timing, power and layout, are not
   checked. They rest on the estimates above.
