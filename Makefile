@@ -66,8 +66,8 @@ $(CHIP).gds: $(FLOW_DIR)/berkane_chip.gds
 $(HANDOFF_LAYOUT_VIEWS) &: handoff/layout_views.tcl handoff/common.tcl $(FLOW_DIR)/eco.odb
 	$(call handoff_script,,layout_views,layout_views)
 
-# Each corner's model is written in a session of its own, because with several corners loaded
-# every model gets the slow corner's delays.
+# Each corner's model is written in a session of its own. With several corners loaded the fast
+# model took the slow corner's minimum periods (7.83 ns for 3.25 ns on clk_core).
 $(CHIP)_%.lib: handoff/timing_model.tcl handoff/common.tcl $(CHIP)_%.spef $(SDC)
 	$(call handoff_script,HANDOFF_CORNER=$*,timing_model,timing_model_$*)
 

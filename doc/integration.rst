@@ -418,10 +418,11 @@ Notes on the views:
 * The SPEF names the pins of the antenna diodes, so it is read with berkane_chip_physical.v.
   With berkane_chip.v the timer drops those pins and leaves 17 nets with a diode only partly
   annotated.
-* Each model is written in a session of its own at its corner, because with several corners
-  loaded every model gets the slow delays. The models are written from the constraints of mode
-  func without set_driving_cell, which would otherwise be counted into every arc from an input.
-  A parent design applies its own drivers and loads.
+* Each model is written in a session of its own at its corner. With the slow and fast corners
+  loaded together, the fast model took the slow corner's minimum periods (7.83 ns for 3.25 ns on
+  clk_core, signoff-4 layout). The models are written from the constraints of mode func without
+  set_driving_cell, which some timers count into every arc from an input. The router's timer
+  gives the same model with it. A parent design applies its own drivers and loads.
 * The SDC names the analog pad's cells by ``*/sg13g2_IOPadAnalog``, so it serves at every
   corner's libraries. It states its units (ns, pF), and the timer warns where a reader's
   libraries use others.

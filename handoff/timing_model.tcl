@@ -8,8 +8,9 @@ read_corner_libraries $corner
 read_db $flow_dir/eco.odb
 read_spef $handoff_dir/${top}_$corner.spef
 
-# The board's driving cell would be counted into every arc from an input, so the model is
-# written from a copy of the constraints without it.
+# Some timers count the board's driving cell into every arc from an input, so the model is
+# written from a copy of the constraints without it. The router's timer gives the same model
+# either way.
 file mkdir $handoff_dir/work
 set constraints [open $sdc_file]
 set copy [open $handoff_dir/work/func_${corner}_model.sdc w]
