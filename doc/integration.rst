@@ -396,7 +396,8 @@ in ``handoff/``. Nothing built is committed.
      - the timer, every loaded net annotated
    * - berkane_chip_slow.lib, _typ.lib, _fast.lib
      - timing models of mode func at each corner
-     - the timer, arcs into every timed pin, a path from clk_host to vid_clk
+     - the timer, arcs into every timed pin, a path from clk_host to vid_clk, the corners in
+       order
    * - berkane_chip_func.sdc, berkane_chip_shift.sdc
      - the constraints of each mode as the sign-off times them, clocks propagated
      - the timer, with the netlist and SPEF
@@ -439,6 +440,7 @@ worst setup, run signoff-4 (ns)        -0.707      -0.493      -0.323
 worst hold, hand-off views (ns)        -0.043      +0.132      +0.113
 worst hold, run signoff-4 (ns)         -0.044      +0.128      +0.109
 model, clk_host to vid_clk (ns)        5.263       3.201       2.159
+model, clk_core minimum period (ns)    7.835       4.929       3.253
 =====================================  ==========  ==========  ==========
 
 The instance count of the GDS and of the netlist with physical cells is 247,303, the routed

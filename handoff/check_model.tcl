@@ -79,4 +79,25 @@ if {[array size delay] == 3} {
   }
 }
 
+# The minimum period of clk_core is the figure that a model written with several corners loaded
+# takes from the slow corner.
+foreach corner $corners {
+  set model [open $model_dir/${top}_$corner.lib]
+  set text [read $model]
+  close $model
+  if {[regexp {pin\("clk_core"\).*?timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([0-9.]+)"} \
+         $text -> period($corner)]} {
+    pass "$corner model: clk_core minimum period $period($corner) ns"
+  } else {
+    fail "$corner model: no minimum period on clk_core"
+  }
+}
+if {[array size period] == 3} {
+  if {$period(slow) > $period(typ) && $period(typ) > $period(fast)} {
+    pass "clk_core minimum period slow > typical > fast"
+  } else {
+    fail "clk_core minimum period out of order: slow $period(slow), typical $period(typ), fast $period(fast) ns"
+  }
+}
+
 finish model
