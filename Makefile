@@ -9,7 +9,7 @@ include checks/checks.mk
 SIGNOFF = signoff run signoff/berkane.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci cases cases-check model-test function early signoff handoff handoff-check handoff-check-bad clean
+.PHONY: all ci cases cases-check model-test function early signoff handoff handoff-views handoff-check handoff-check-bad clean
 
 all: place picture
 
@@ -57,7 +57,10 @@ HANDOFF_VIEWS = $(CHIP).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNERS:%=$(CHIP)_
 handoff_script = mkdir -p $(HANDOFF_DIR) && HANDOFF_DIR=$(HANDOFF_DIR) $(1) $(PNR) -exit handoff/$(2).tcl \
 	> $(HANDOFF_DIR)/$(3).log 2>&1 || (tail -20 $(HANDOFF_DIR)/$(3).log; exit 1)
 
-handoff: $(HANDOFF_VIEWS)
+# make handoff writes every view and reads each back.
+handoff: handoff-check
+
+handoff-views: $(HANDOFF_VIEWS)
 
 $(CHIP).gds: $(FLOW_DIR)/berkane_chip.gds
 	mkdir -p $(HANDOFF_DIR)
@@ -85,7 +88,7 @@ handoff_result = status=$$?; grep -E '^(pass|FAIL|      )|^[A-Za-z]+ check|^Erro
 gds_check = mkdir -p $(HANDOFF_CHECK_DIR) && $(KLAYOUT) -zz -r handoff/check_gds.py -rd gds=$(1) -rd def_file=$(FLOW_DIR)/eco.def \
 	> $(HANDOFF_CHECK_DIR)/$(2).log 2>&1
 
-handoff-check: handoff
+handoff-check: handoff-views
 	$(call handoff_check,,check_lef,lef); $(call handoff_result,lef,LEF)
 	$(call handoff_check,,check_netlist,netlist_physical); $(call handoff_result,netlist_physical,netlist)
 	$(call handoff_check,CHECK_NETLIST=$(CHIP).v CHECK_PHYSICAL=0,check_netlist,netlist); $(call handoff_result,netlist,netlist)
@@ -102,7 +105,7 @@ HANDOFF_BAD_DIR = $(HANDOFF_DIR)/bad
 handoff_must_fail = if $(1); then echo "$(2) check passed a bad input"; exit 1; fi; \
 	grep -E '^FAIL' $(HANDOFF_CHECK_DIR)/$(3).log; grep -q -E '$(4)' $(HANDOFF_CHECK_DIR)/$(3).log
 
-handoff-check-bad: handoff
+handoff-check-bad: handoff-views
 	mkdir -p $(HANDOFF_BAD_DIR)
 	awk '/^  PIN irq$$/ { skip = 1 } !skip { print } /^  END irq$$/ { skip = 0 }' $(CHIP).lef > $(HANDOFF_BAD_DIR)/berkane_chip.lef
 	$(call handoff_must_fail,$(call handoff_check,CHECK_LEF=$(HANDOFF_BAD_DIR)/berkane_chip.lef,check_lef,lef_bad),LEF,lef_bad,^FAIL  pins differ.*missing irq)
