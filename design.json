@@ -76,7 +76,8 @@
    "+test=reset_spi",
    "+test=spi_tables",
    "+test=slow_link",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=cold_start"
   ]
  },
  "spec": "doc/interface.rst",

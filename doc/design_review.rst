@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the
 plan, each looking for one kind of fault (ordinary operation, limits and errors, budgets).
 A second reading of the plan, again from the requirements and the plan alone, added
-findings 10 to 12. Every row gives the failing case, its severity, the fix that the design
+findings 10 to 12. Findings 13 to 15 come from the three mutants that survived the testbench in
+run signoff-4. Every row gives the failing case, its severity, the fix that the design
 carries or the reason for none, and the test or run of this project that covers it.
 
 .. list-table::
@@ -124,3 +125,19 @@ carries or the reason for none, and the test or run of this project that covers 
      - When the weight sum is 0 the pixel's own stabilized taps go to the inverse table. The
        interface specification and the reference model state it.
      - bench run test=zero_weight against the reference model, passing
+   * - 13
+     - With clk_core stopped the SPI port neither refuses nor queues an access. Each access
+       toggles one request line, so a second access before the clock starts returns the line
+       to the level that the core has seen and both accesses are lost, and a read returns 0
+       or an old value. A host that loads its registers before it starts clk_core would
+       expect every write to be carried out.
+     - moderate
+     - None in the frozen RTL. The interface specification allows one write between the
+       chip reset and the start of clk_core, which takes effect at the sixth clk_core edge,
+       and asks the host to start clk_core before any further access. The chip reset clears
+       the toggle and both core-side flops of its crossing without a clock, so that write is
+       carried out whatever the accesses before the reset were.
+     - bench run test=cold_start makes that write after two chip resets with clk_core
+       stopped, one of them after an odd count of accesses, and fails on the mutant that
+       leaves the toggle out of the reset. The lost second access is not tested, because the
+       specification does not allow it.

@@ -175,6 +175,21 @@ changes. Any further SCK cycles in the same frame are ignored. A frame with fewe
 (write) or 16 (read) cycles changes nothing. spi_miso is valid 15 ns after the falling edge of
 spi_sck. spi_mosi and spi_cs_n must be set up 10 ns before and held 5 ns after the rising edge.
 
+Registers and tables are in the core domain, so an access is carried out only while clk_core
+runs. The chip reset clears the request crossing on both sides whether clk_core runs or not, and
+the first access after a chip reset is therefore carried out like any other, whatever came before
+the reset. A host that starts clk_core only after rst_n rises may make one write before it starts
+the clock, which is what a user of the chip expects. That write is held and takes effect at the
+sixth rising edge of clk_core, because two edges take the core domain out of reset and four more
+carry the request across.
+
+Further accesses while clk_core is stopped do not behave as a user would expect. Every access
+toggles the same request line and the core acts on a change of its level, so a second access
+cancels the first and neither is carried out, and a third leaves only the third. A read while
+clk_core is stopped returns 0 after a chip reset, and otherwise the value of the last read that
+was carried out. The host must start clk_core before its second access and before any read
+(Design review, finding 13).
+
 Registers
 ---------
 

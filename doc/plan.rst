@@ -426,6 +426,11 @@ The testbench's run test=test_mode holds test_mode at 1 and scan_en at 0, as in 
 sends a short frame through the chip with every domain on clk_core. A bypass that held its
 domain in reset while rst_n is high would stop that frame.
 
+The run test=cold_start resets the chip twice with clk_core stopped, as a host does that starts
+its clocks after rst_n rises, and makes one SPI write before clk_core starts. That write crosses
+only if the chip reset clears the SPI request toggle and both core-side flops of its crossing
+without a clock.
+
 Crossings
 ---------
 

@@ -149,6 +149,7 @@ module berkane_tb;
   real core_high;
   real core_low;
   longint core_cycle = 0;
+  bit core_clock_stopped = 1'b0;
 
   initial begin
     string test;
@@ -166,6 +167,8 @@ module berkane_tb;
     core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     core_low = core_period - core_high;
     forever begin
+      if (core_clock_stopped)
+        wait (!core_clock_stopped);
       #(core_low);
       if (test_mode) begin
         sample_fall_half();
@@ -1360,6 +1363,36 @@ module berkane_tb;
     check_register(REG_FRAME_COUNT, rows >= HEIGHT ? 32'd1 : 32'd0, "FRAME_COUNT");
   endtask
 
+  // A host may hold clk_core until after rst_n rises and make its first access before it starts
+  // the clock. The request crossing toggles once per access and each pass makes five accesses,
+  // so one of the two resets comes after an odd count of accesses since power-up.
+  task automatic run_cold_start();
+    bit [31:0] filter_value [2] = '{32'h0000_4002, 32'h0000_C109};
+    set_watchdog(10);
+    for (int pass = 0; pass < 2; pass++) begin
+      // chip reset with clk_core stopped
+      core_clock_stopped = 1'b1;
+      @(negedge clk_core);
+      rst_n = 1'b0;
+      wait_ns(500.0);
+      rst_n = 1'b1;
+      wait_ns(500.0);
+
+      // one write before the clock starts
+      spi_write(REG_FILTER, filter_value[pass]);
+      wait_ns(1000.0);
+      core_clock_stopped = 1'b0;
+      wait_core_cycle(core_cycle + 8);
+
+      check_register(REG_FILTER, filter_value[pass],
+                     $sformatf("FILTER written before clk_core started, pass %0d", pass));
+      check_register(REG_IRQ_ENABLE, 32'd0, $sformatf("IRQ_ENABLE after a reset with clk_core stopped, pass %0d", pass));
+      spi_write(REG_IRQ_ENABLE, 32'h0000_05A5);
+      check_register(REG_IRQ_ENABLE, 32'h0000_05A5, $sformatf("IRQ_ENABLE, pass %0d", pass));
+    end
+    check_register(REG_ID, CHIP_ID, "ID after the cold starts");
+  endtask
+
   // Test mode with scan_en low is scan capture: every domain runs on clk_core and takes its
   // reset straight from rst_n, and a frame must pass as in functional use. Each SPI access
   // resets the chip, so the frame runs on the reset tables with one CONTROL write.
@@ -1413,6 +1446,7 @@ module berkane_tb;
       "spi_tables": run_spi_tables();
       "slow_link": run_slow_link();
       "test_mode": run_test_mode();
+      "cold_start": run_cold_start();
       default: fail({"unknown test ", test});
     endcase
 

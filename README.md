@@ -40,7 +40,7 @@ list. Figures come from the runs named, all at LANES 2, recorded under [runs/](r
 
 Closed: the specification and interface ([doc/](doc/)), the bit-exact reference model
 ([model/](model/)) with its generated cases ([tests/cases/](tests/cases/)), the RTL at full
-size ([rtl/](rtl/)), the self-checking testbench ([tb/](tb/)) whose eleven runs pass in sign-off,
+size ([rtl/](rtl/)), the self-checking testbench ([tb/](tb/)) whose twelve runs pass in sign-off,
 the constraints of modes `func` and `shift` ([constraints/](constraints/)), synthesis, and the
 layout flow from floorplan to the merged chip GDS ([flow/](flow/)), with the project's own bond
 pad ([views/bondpad/](views/bondpad/)) and its own Activ, poly and metal fill.
