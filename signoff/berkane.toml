@@ -144,3 +144,9 @@ says = "fall_data changed while clk was low"
 [[fault]]
 patch = "tests/faults/scan_en_pulse.patch"
 fails = "bench"
+
+# The video port must hold vid_data at 0 outside a line, which only the testbench's pin check
+# sees.
+[[fault]]
+patch = "tests/faults/video_data_outside_line.patch"
+fails = "bench"

@@ -812,15 +812,22 @@ module berkane_tb;
     end
   endtask
 
+  task automatic check_data_outside_line();
+    if (capture_enabled && vid_lval === 1'b0 && vid_data !== 12'd0)
+      violation($sformatf("vid_data is 0x%03h while vid_lval is low", vid_data));
+  endtask
+
   task automatic sample_rise_half();
     if (capture_enabled && vid_clk !== 1'b1)
       fail("vid_clk is not high in the first half of the video clock cycle");
+    check_data_outside_line();
     sample_rise(vid_lval, vid_fval, vid_data);
   endtask
 
   task automatic sample_fall_half();
     if (capture_enabled && vid_clk !== 1'b0)
       fail("vid_clk is not low in the second half of the video clock cycle");
+    check_data_outside_line();
     sample_fall(vid_data);
   endtask
 
