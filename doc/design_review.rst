@@ -141,3 +141,37 @@ carries or the reason for none, and the test or run of this project that covers 
        stopped, one of them after an odd count of accesses, and fails on the mutant that
        leaves the toggle out of the reset. The lost second access is not tested, because the
        specification does not allow it.
+   * - 14
+     - The clock pin of the centre clock gate in the lane channel (u_lane_channel.u_gate_center)
+       inverted, as the mutants check draws it. Both centre registers (center_issue and
+       center_taps) then load at the falling edge of clk_core inside the cycle that enables
+       them, half a cycle before the rising edge that loads them in the design.
+     - none at the pins
+     - None needed.
+     - No run can show it, and the mutant stays a survivor. The registers' inputs come from
+       rising-edge flops and stay steady from one rising edge to the next, so the early load
+       takes the same values. The normalizer reads center_taps with acc_first, four cycles
+       after the load, and the next load comes a slot (13 cycles) or more later. Every pin is
+       therefore equal in every cycle of a simulation without delays, and the mutants check
+       runs the testbench in no other kind. The testbench may not look inside the design, so
+       it cannot assert the phase of the gated clock, and an assertion in the RTL would change
+       the frozen RTL. With delays the early load still takes the same values as long as the
+       inputs settle within half a cycle, so there it could only show as a timing failure.
+   * - 15
+     - The term !frame_done of line_start in the video port stuck at 1, as the mutants check
+       draws it. In the one gap cycle after a frame's last line the port would then take a
+       pixel word at the head of the output FIFO and put its taps on vid_data for one host
+       cycle with vid_lval low.
+     - none at the pins
+     - None needed.
+     - No input puts a line pixel at the FIFO head in that cycle, so no run can show it and
+       the mutant stays a survivor. The port sets frame_done only when it takes the frame's
+       last word, the last pixel of row 239. The output queue numbers released rows 0 to 239
+       and drops the rest of a frame once it drops a row, so the word behind a last word is
+       the next frame's first word, a close word, or none. Back-to-back frames and a frame
+       that ends while the next frame's first line is queued put a first word there, and an
+       abort puts a close word there, neither of which is a line pixel. An output or core
+       reset in the last line returns the port to idle, which clears frame_done. Because
+       the mutant's only symptom at the pins is data outside a line, every run of the
+       testbench now checks that vid_data is 0 while vid_lval is low, which fails on a
+       planted fault that holds the taps after a line.
