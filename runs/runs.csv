@@ -19,3 +19,5 @@ signoff-3,9501259,signoff,2,60101,1358087,-0.706,,-0.048,0,32,62.7,SIGNOFF OPEN 
 partial-5,994b9ab,signoff --only,2,,,,,,,,,bench run test=test_mode; mutants 28 of 30 and 19 of 20; branches 98.7%; faults 6 of 6; gatesim 22 items pass (signoff-3 layout)
 ci-3,3b2d281,ci,2,,,,,,,,,clean-clone make ci passed in 352 s with the DDR order check
 signoff-4,19f6258,signoff,2,60101,1359200,-0.707,,-0.044,0,32,62.7,SIGNOFF OPEN with 27 checks passing; scan lockup latch at the rising-to-falling turn; core setup +0.957 ns slow; LVS clean; DRC only 32 density windows over the PHY; IR 1.20% VDD 1.11% VSS; 108.4 mW; mutants 28 of 30; own checks all pass
+faults-1,575a207,signoff --only,2,,,,,,,,,faults 7 of 7 with the planted fault that holds vid_data after a line
+mutants-1,4b830da,signoff --only,2,,,,,,,,,bench 12 runs pass with test=cold_start; mutants 29 of 30 and 19 of 20; lines 99.4% branches 98.7%

@@ -1,0 +1,67 @@
+Mutant survivors of signoff-4
+=============================
+
+Signoff-4 left three mutants that no run of the testbench caught: the SPI request toggle without
+its reset, an inverted clock at the lane channel's centre gate, and the frame-done term of the
+video port's line start stuck at 1. Run mutants-1 (``signoff run signoff/berkane.toml --only
+bench,coverage,mutants`` on 4 threads, commit ``4b830da``) judged the testbench after the work
+below and took 7 minutes. Run faults-1 (``--only faults``, commit ``575a207``) took 3 minutes.
+The RTL is unchanged.
+
+SPI request toggle
+------------------
+
+The chip reset clears the request toggle in the SPI domain and both flops of its crossing in the
+core domain, all without a clock. Without the toggle's reset the two sides disagree after a
+reset that follows an odd count of accesses. With clk_core running the core then makes one read
+of ID, which leaves no trace. With clk_core stopped the first write after the reset flips the
+toggle back to the level the core holds, and the write is lost.
+
+The interface specification now gives this case. One write before clk_core starts takes effect
+at the sixth rising edge of clk_core, which a probe in the simulator confirmed. A second access
+before the clock starts cancels the first and a read returns an old value, which a user would
+not expect, so the host must start clk_core before any further access (Design review,
+finding 13). The new run test=cold_start resets the chip twice with clk_core stopped and writes
+FILTER before the clock starts. The mutant now fails it::
+
+   0,all,caught,test=cold_start,rtl/spi_slave.v:55: u_core.u_spi_slave.req_toggle is never reset
+   BENCH FAIL FILTER written before clk_core started, pass 0: register 0x0005 reads 0x0000ff04,
+   expected 0x00004002 (at 14.676 us)
+
+The reference model has no SPI part and is unchanged.
+
+Centre clock gate and frame-done term
+-------------------------------------
+
+Neither survivor changes a pin in any run, for the reasons in findings 14 and 15 of the design
+review. The centre registers load the same values half a cycle early and are read four cycles
+later. The frame-done term matters only for a line pixel behind a frame's last word in the
+output FIFO, which the output queue never sends. A build of the video port with the term stuck
+at 1 passed the workload and the error and reset runs with whole frames.
+
+The frame-done mutant would show at the pins only as taps on vid_data while vid_lval is low,
+which the testbench did not look at. Every run now checks that vid_data is 0 outside a line. A
+planted fault that holds the taps after a line passes the old testbench and fails the new one,
+and the faults check catches it with test=workload::
+
+   video_data_outside_line: caught by bench:run/test=workload: BENCH FAIL vid_data is 0x1a6
+   while vid_lval is low (at 489.940 us)
+
+Results
+-------
+
+=====================  ===============  ========================
+item                   signoff-4        mutants-1 and faults-1
+=====================  ===============  ========================
+bench runs passing     11 of 11         12 of 12
+mutants, all modules   28 of 30         29 of 30
+mutants, control       19 of 20         19 of 20
+lines covered          99.4%            99.4% (1014 of 1020)
+branches covered       98.7%            98.7% (473 of 479)
+planted faults caught  6 of 6           7 of 7
+=====================  ===============  ========================
+
+The twelve runs take 25.3 s of simulation together, of which test=cold_start takes 0.03 s.
+Not run: gate-level simulation of the new run and the new check, which needs the synthesized
+and routed netlists, and the rest of the sign-off. The second access with clk_core stopped is
+not tested, because the specification does not allow it.

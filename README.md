@@ -34,7 +34,7 @@ list. Figures come from the runs named, all at LANES 2, recorded under [runs/](r
 | LVS | clean | clean | signoff-4 |
 | DRC | clean | 32 density windows over the D-PHY black box, nothing else | signoff-4 |
 | coverage | 90% lines and branches | 99.4% lines, 98.7% branches | signoff-4 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff-4 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutants-1 |
 
 ## Status
 
@@ -61,9 +61,11 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - 800 um density windows that overlap the D-PHY black box, whose layout is not in this GDS.
 
 Known weaknesses, not counted by sign-off: the kit's deck finds PWell width markers (NW.b1)
-inside the SRAM strips of rows 2 and 3, whose cause is not found; three mutants survive the
-testbench (an unreset SPI request toggle, an inverted clock on one lane's centre gate, and a
-stuck frame-done term), for the reasons given in the run record.
+inside the SRAM strips of rows 2 and 3, whose cause is not found; two mutants survive the
+testbench (an inverted clock on one lane's centre gate and a stuck frame-done term), which no
+run can show at the pins, as findings 14 and 15 of the design review explain
+([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Only one SPI write may be made
+between a chip reset and the start of clk_core (finding 13).
 
 ## RTL freeze
 
