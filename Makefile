@@ -8,6 +8,7 @@ include checks/checks.mk
 
 SIGNOFF = signoff run signoff/berkane.toml
 SIGNOFF_OUT = build/signoff
+SIGNOFF_OPTIONS ?=                # --record renews runs/signoff.csv after a change that moves the figures
 
 .PHONY: all ci cases cases-check model-test function early signoff handoff handoff-views handoff-check handoff-check-bad clean
 
@@ -39,7 +40,7 @@ early: $(FLOW_DIR)/place.def
 # where an earlier one fails; the target fails if any did.
 signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) -j 12 --out $(SIGNOFF_OUT)/berkane; echo $$? > $(SIGNOFF_OUT)/berkane.exit
+	$(SIGNOFF) -j 12 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/berkane; echo $$? > $(SIGNOFF_OUT)/berkane.exit
 	$(MAKE) -k checks checks-bad
 	exit $$(cat $(SIGNOFF_OUT)/berkane.exit)
 
