@@ -8,7 +8,8 @@ include checks/checks.mk
 
 SIGNOFF = signoff run signoff/berkane.toml
 SIGNOFF_OUT = build/signoff
-SIGNOFF_OPTIONS ?=                # --record renews runs/signoff.csv after a change that moves the figures
+# --record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_OPTIONS ?=
 
 .PHONY: all ci cases cases-check model-test function early signoff handoff handoff-views handoff-check handoff-check-bad clean
 
