@@ -1,4 +1,5 @@
 import math
+import os
 import sys
 import time
 
@@ -56,11 +57,13 @@ ROUTING = {number for number in METALS.values()} | {19, 29, 49, 66, 125, 126, 13
 FEOL_SPACE = 1.1                 # AFil.c, GFil.d: filler to Cont, GatPoly, Activ, pSD
 BOND_PAD_SPACE = 11.2            # Pad.d1R: pad opening to Activ
 PHY_MARGIN = 25.0
+PHY_CLEARANCE = 1.0              # MFil.d, the widest metal fill spacing
 SEAL_MARGIN = 5.0                # Seal.b is 4.9 um
 METAL_SPACE = 0.42               # MFil.b, MFil.c
 TRANS_SPACE = 1.0                # MFil.d
 WINDOW = 800.0
 STEP = 400.0
+MINIMUM = 0.25                   # AFil.g2, MFil.h
 
 # KEEP-OUTS
 # Placed cells carry their own Activ and poly, so each is kept out whole with its bounding box, which
@@ -113,19 +116,25 @@ phy_keep_out = phy.sized(um(PHY_MARGIN))
 log("keep-outs: %d cell outlines, %d pad openings" % (cells.count(), openings.count()))
 
 # ACTIV AND POLY FILL
-# One tile holds an Activ stripe and a GatPoly stripe that do not overlap, so no dummy gate is formed.
-# Tiles abut along a row and their stripes join, which stays within the 5 um filler width. Each open
-# polygon gets its own tile origin, and those polygons lie at least two FEOL spacings apart.
-TILE_WIDTH = 1.0
+# Tiles abut into horizontal Activ stripes 4.9 um wide, 0.42 um apart, crossed by vertical GatPoly
+# stripes. The kit allows poly filler over Activ filler (GFil.j), and only this keeps GatPoly
+# above its global minimum while Activ fills 92% of the open area. Each tile's poly stands 0.21 um
+# past its Activ, so the last tile of a column still has its 0.18 um end cap. Each open polygon
+# gets its own tile origin, and those polygons lie at least two FEOL spacings apart. Narrow tiles
+# of Activ alone, 4.9, 3 and then 1 um high, take what the wide ones left, 0.42 um from their ends.
+TILE_WIDTH = 4.0
+TILE_HEIGHT = 5.32
 ACTIV_HEIGHT = 4.9
-POLY_GAP = 0.42
-POLY_HEIGHT = 2.0
-TILE_HEIGHT = ACTIV_HEIGHT + POLY_GAP + POLY_HEIGHT + POLY_GAP
+POLY_WIDTH = 1.0
+NARROW_WIDTH = 1.0
+NARROW_HEIGHTS = [4.9, 3.0, 1.0]
+ACTIV_SPACE = 0.42               # AFil.b
 
 feol_tile = layout.create_cell("berkane_fill_activ_poly")
-feol_tile.shapes(layer(ACTIV[0], FILLER)).insert(pya.DBox(0, 0, TILE_WIDTH, ACTIV_HEIGHT))
-feol_tile.shapes(layer(GATPOLY[0], FILLER)).insert(
-    pya.DBox(0, ACTIV_HEIGHT + POLY_GAP, TILE_WIDTH, ACTIV_HEIGHT + POLY_GAP + POLY_HEIGHT))
+activ_bottom = (TILE_HEIGHT - ACTIV_HEIGHT) / 2
+feol_tile.shapes(layer(ACTIV[0], FILLER)).insert(pya.DBox(0, activ_bottom, TILE_WIDTH, activ_bottom + ACTIV_HEIGHT))
+poly_left = (TILE_WIDTH - POLY_WIDTH) / 2
+feol_tile.shapes(layer(GATPOLY[0], FILLER)).insert(pya.DBox(poly_left, 0, poly_left + POLY_WIDTH, TILE_HEIGHT))
 
 # Only the top cell's own shapes can lie outside the cell outlines.
 feol_shapes = pya.Region()
@@ -135,7 +144,16 @@ feol_blocked = (cells.sized(um(FEOL_SPACE)) + openings.sized(um(BOND_PAD_SPACE))
                 + feol_shapes.sized(um(FEOL_SPACE)) + flat(ACTIV[0], NOFILL) + flat(GATPOLY[0], NOFILL))
 feol_region = inner - feol_blocked
 feol_area = feol_region.area() * dbu * dbu
-top.fill_region(feol_region, feol_tile.cell_index(), pya.Box(0, 0, um(TILE_WIDTH), um(TILE_HEIGHT)), None)
+remaining = pya.Region()
+top.fill_region(feol_region, feol_tile.cell_index(), pya.Box(0, 0, um(TILE_WIDTH), um(TILE_HEIGHT)), None,
+                remaining, pya.Vector(um(ACTIV_SPACE), 0), None)
+for height in NARROW_HEIGHTS:
+    narrow_tile = layout.create_cell("berkane_fill_activ")
+    narrow_tile.shapes(layer(ACTIV[0], FILLER)).insert(pya.DBox(0, ACTIV_SPACE / 2, NARROW_WIDTH, ACTIV_SPACE / 2 + height))
+    rest = pya.Region()
+    top.fill_region(remaining, narrow_tile.cell_index(), pya.Box(0, 0, um(NARROW_WIDTH), um(height + ACTIV_SPACE)), None,
+                    rest, pya.Vector(um(ACTIV_SPACE), 0), None)
+    remaining = rest
 log("Activ and poly fill: %.3f mm2 open" % (feol_area / 1e6))
 
 # DENSITY WINDOWS
@@ -143,7 +161,7 @@ log("Activ and poly fill: %.3f mm2 open" % (feol_area / 1e6))
 # right and upper edges. Areas are summed over 80 um tiles, which both grids share.
 chip = top.bbox()
 TILE = 80.0
-THREADS = 4
+THREADS = int(os.environ.get("THREADS", "4"))
 
 
 class Areas(pya.TileOutputReceiver):
@@ -202,48 +220,112 @@ def densities(number):
 
 
 # METAL FILL
-# The kit's own metal fill leaves too little once the PHY's keep-out takes a tenth of the die (Metal2
-# fell to 32% globally), so Metal1 to Metal5 are filled here instead, with smaller squares after
-# larger ones. The PHY and the kit's nofill layers stay out, and the squares keep the kit's
-# spacings to metal and TRANS.
+# The kit's own metal fill leaves too little once the PHY takes a tenth of the die (Metal2 fell to
+# 32% globally), so Metal1 to Metal5 are filled here instead, at the kit's own limits: squares of
+# 1 to 5 um, 0.42 um apart and from metal, 1 um from TRANS.
 # Squares stand on lattices anchored on the tile grid, so every square is on the manufacturing
 # grid and squares of one lattice keep their spacing. Each size goes in on its own lattice and
 # then on one shifted by half a pitch, and each lattice fills only what the ones before it left,
-# less the fill spacing around their squares. Every pitch divides the tile.
-SQUARES = [(3.6, 0.9), (2.0, 0.5), (1.0, 0.5)]
-SQUARE_TILE = 90.0
+# less the fill spacing around their squares. The first pitches divide the tile and start half a
+# gap into it, so no square is lost on a tile edge. The others lose the squares that cross one.
+# Over the whole chip the squares are at most 2.29 um, which fill 71% of open space, because 5 um
+# squares (85%) lifted Metal5 over its 60% global maximum and eleven windows over their 75%. The
+# windows still under 25% after that, all beside the PHY, are cleared and filled again with 5 um
+# squares first. On Metal1 these start with 5 x 2.5 um bars between the row rails, where square
+# lattices seldom fit. Last come 1 x 5 um bars along each layer's routing direction, in four
+# phases across it, for the channels between wires.
+SQUARE_TILE = 86.72
+BASE_SQUARES = [2.29, 1.0]
+DENSE_SQUARES = [5.0, 2.29, 1.0]
+RAIL_BARS = [(5.0, 2.5), (2.29, 2.5)]
+CHANNEL_BAR = (1.0, 5.0)
+VERTICAL = {2, 4}
+ROW_HEIGHT = 3.78
+RAIL_HALF_WIDTH = 0.22
 
-metal_blocked = (phy_keep_out + flat(*NO_METAL_FILL) + flat(*TRANS).sized(um(TRANS_SPACE))).merged()
+# Metal fill may stand in the PHY's keep-out band, which only keeps cells away, and stops 1 um
+# short of the PHY's outline so that the PHY's own metal keeps every fill spacing. The merged GDS
+# marks the whole band with NoMetFiller for the kit's TopMetal fill, so the marker is cut back here
+# to what the metal fill leaves free.
+phy_metal_keep_out = phy.sized(um(PHY_CLEARANCE))
+no_metal_fill = layer(*NO_METAL_FILL)
+marker = pya.Region(top.shapes(no_metal_fill))
+top.shapes(no_metal_fill).clear()
+top.shapes(no_metal_fill).insert((marker - phy_keep_out) + phy_metal_keep_out)
+metal_blocked = (phy_metal_keep_out + flat(*NO_METAL_FILL) + flat(*TRANS).sized(um(TRANS_SPACE))).merged()
 scratch_area = layout.insert_layer(pya.LayerInfo())
 scratch_blocked = layout.insert_layer(pya.LayerInfo())
 scratch_lattice = layout.insert_layer(pya.LayerInfo())
-top.shapes(scratch_area).insert(inner)
 top.shapes(scratch_blocked).insert(metal_blocked)
 frame = inner.bbox().to_dtype(dbu)
 origin_x = math.floor(frame.left / SQUARE_TILE) * SQUARE_TILE
 origin_y = math.floor(frame.bottom / SQUARE_TILE) * SQUARE_TILE
 
-lattices = []
-for size, space in SQUARES:
-    pitch = size + space
-    if abs(SQUARE_TILE / pitch - round(SQUARE_TILE / pitch)) > 1e-9:
-        print("square pitch %.2f um does not divide the %.0f um tile" % (pitch, SQUARE_TILE))
-        sys.exit(1)
-    square = layout.create_cell("berkane_fill_lattice_square_%d" % len(lattices))
-    square.shapes(scratch_lattice).insert(pya.Box(0, 0, um(size), um(size)))
-    columns = int(math.ceil((frame.right - origin_x) / pitch)) + 2
-    rows = int(math.ceil((frame.top - origin_y) / pitch)) + 2
-    for shift in (0.0, pitch / 2):
-        lattice = layout.create_cell("berkane_fill_lattice_%d" % len(lattices))
-        corner = pya.Vector(um(origin_x - shift), um(origin_y - shift))
-        lattice.insert(pya.CellInstArray(square.cell_index(), pya.Trans(corner),
-                                         pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)), columns, rows))
-        lattices.append((lattice, space))
+# The rows' rails lie on the row edges, which any placed filler cell gives.
+row_edge = None
+for instance in top.each_inst():
+    if instance.cell.name.startswith("sg13g2_fill_"):
+        row_edge = instance.trans.disp.y * dbu % ROW_HEIGHT
+        break
+if row_edge is None:
+    print("no placed filler cell to find the rows")
+    sys.exit(1)
 
-# The worker threads read the lattices, so their instance trees are sorted here first.
-layout.update()
 
-for level, number in METALS.items():
+def lattice_cell(width, height, pitch_x, pitch_y, corner_x, corner_y):
+    bar = layout.create_cell("berkane_fill_bar")
+    bar.shapes(scratch_lattice).insert(pya.Box(0, 0, um(width), um(height)))
+    lattice = layout.create_cell("berkane_fill_lattice")
+    columns = int(math.ceil((frame.right - corner_x) / pitch_x)) + 2
+    rows = int(math.ceil((frame.top - corner_y) / pitch_y)) + 2
+    lattice.insert(pya.CellInstArray(bar.cell_index(), pya.Trans(pya.Vector(um(corner_x), um(corner_y))),
+                                     pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)), columns, rows))
+    return lattice
+
+
+def square_lattices(sizes):
+    lattices = []
+    for size in sizes:
+        pitch = size + METAL_SPACE
+        for shift in (METAL_SPACE / 2, METAL_SPACE / 2 - pitch / 2):
+            lattices.append(lattice_cell(size, size, pitch, pitch, origin_x + shift, origin_y + shift))
+    return lattices
+
+
+def bar_lattices():
+    lattices = []
+    first_row = origin_y + row_edge - ROW_HEIGHT
+    bottom = first_row + RAIL_HALF_WIDTH + METAL_SPACE
+    for width, height in RAIL_BARS:
+        pitch = width + METAL_SPACE
+        for shift in (METAL_SPACE / 2, METAL_SPACE / 2 - pitch / 2):
+            lattices.append(lattice_cell(width, height, pitch, ROW_HEIGHT, origin_x + shift, bottom))
+    return lattices
+
+
+def channel_lattices(vertical):
+    lattices = []
+    width, length = CHANNEL_BAR
+    across = width + METAL_SPACE
+    along = length + METAL_SPACE
+    for phase in range(4):
+        offset = METAL_SPACE / 2 + phase * across / 4
+        if vertical:
+            lattices.append(lattice_cell(width, length, across, along, origin_x + offset, origin_y + METAL_SPACE / 2))
+        else:
+            lattices.append(lattice_cell(length, width, along, across, origin_x + METAL_SPACE / 2, origin_y + offset))
+    return lattices
+
+
+base_lattices = square_lattices(BASE_SQUARES)
+rail_lattices = bar_lattices()
+dense_squares = square_lattices(DENSE_SQUARES)
+channels = {vertical: channel_lattices(vertical) for vertical in (False, True)}
+dense_lattices = {level: (rail_lattices if level == 1 else []) + dense_squares + channels[level in VERTICAL] for level in METALS}
+
+
+def fill_metal(number, lattices, box):
+    """Fill the scratch area within box with each lattice in turn."""
     # The processor reads the area and keep-outs from scratch layers, because it took region inputs as empty.
     processor = pya.TilingProcessor()
     processor.input("drawn", layout, top.cell_index(), layer(number, 0))
@@ -252,15 +334,14 @@ for level, number in METALS.items():
     processor.input("slit", layout, top.cell_index(), layer(number, SLIT))
     processor.input("area", layout, top.cell_index(), scratch_area)
     processor.input("blocked", layout, top.cell_index(), scratch_blocked)
-    for index, (lattice, space) in enumerate(lattices):
+    for index, lattice in enumerate(lattices):
         processor.input("lattice%d" % index, layout, lattice.cell_index(), scratch_lattice)
-        processor.var("margin%d" % index, um(space))
     processor.var("space", um(METAL_SPACE))
     processor.var("half_space", um(METAL_SPACE / 2))
     processor.dbu = dbu
-    processor.frame = pya.DBox(origin_x, origin_y, frame.right, frame.top)
+    processor.frame = box
     processor.tile_size(SQUARE_TILE, SQUARE_TILE)
-    processor.tile_origin(origin_x, origin_y)
+    processor.tile_origin(box.left, box.bottom)
     processor.tile_border(1.0, 1.0)
     processor.threads = THREADS
     scratch_fill = layout.insert_layer(pya.LayerInfo())
@@ -272,20 +353,47 @@ for level, number in METALS.items():
     for index in range(len(lattices)):
         script += " var squares%d = lattice%d.inside(open);" % (index, index)
         script += " _output(fill, squares%d);" % index
-        script += " open = open - squares%d.sized(margin%d);" % (index, index)
+        script += " open = open - squares%d.sized(space);" % index
     processor.queue(script)
+    # The worker threads read the scratch layers, so their shapes are sorted here first.
+    layout.update()
     processor.execute("metal fill")
     top.shapes(layer(number, FILLER)).insert(top.shapes(scratch_fill))
     layout.delete_layer(scratch_fill)
 
+
+whole = pya.DBox(origin_x, origin_y, frame.right, frame.top)
+for level, number in METALS.items():
+    top.shapes(scratch_area).insert(inner)
+    fill_metal(number, base_lattices, whole)
     values, total = densities(number)
+
+    low = pya.Region()
+    for window, value in zip(windows, values):
+        if value < MINIMUM:
+            low.insert(window)
+    if not low.is_empty():
+        low = low.merged() & inner
+        filler = layer(number, FILLER)
+        squares = pya.Region(top.shapes(filler))
+        top.shapes(filler).clear()
+        top.shapes(filler).insert(squares.outside(low) + squares.overlapping(low).not_inside(low))
+        top.shapes(scratch_area).clear()
+        top.shapes(scratch_area).insert(low)
+        # The zone's tiles must stand on the grid of the first round's.
+        zone = low.bbox().to_dtype(dbu)
+        left = origin_x + math.floor((zone.left - origin_x) / SQUARE_TILE) * SQUARE_TILE
+        bottom = origin_y + math.floor((zone.bottom - origin_y) / SQUARE_TILE) * SQUARE_TILE
+        fill_metal(number, dense_lattices[level], pya.DBox(left, bottom, zone.right, zone.top))
+        values, total = densities(number)
+    top.shapes(scratch_area).clear()
     log("Metal%d: %.1f%% global, windows %.1f%% to %.1f%%" % (level, 100 * total, 100 * min(values), 100 * max(values)))
 
 for name, number in (("Activ", ACTIV[0]), ("GatPoly", GATPOLY[0])):
     values, total = densities(number)
     log("%s: %.1f%% global, windows %.1f%% to %.1f%%" % (name, 100 * total, 100 * min(values), 100 * max(values)))
 
-for lattice, space in lattices:
+for lattice in base_lattices + rail_lattices + dense_squares + channels[False] + channels[True]:
     layout.delete_cell_rec(lattice.cell_index())
 layout.delete_layer(scratch_area)
 layout.delete_layer(scratch_blocked)
