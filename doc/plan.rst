@@ -592,9 +592,9 @@ The band is a keep-out for cells, not for metal. The PHY's pin wires and the sup
 already cross it, and the Metal1 to Metal5 fill may stand in it as well, up to 1 um from the
 macro's outline. That clearance is the widest metal fill spacing (MFil.d, 1 um to TRANS), so the
 fill keeps every spacing to whatever the PHY's own layout draws up to its edge. The 800 um density
-windows around the PHY count its area as empty and need the band's metal to reach 25%. Activ and
+windows around the PHY count its area as empty, and the band's metal lifts each of them. Activ and
 GatPoly fill stay out of the band, as the cells do, because they lie in the substrate next to the
-PHY's edge, where only the analog team's layout knows what its guard ring needs.
+PHY's edge, and only the analog team's layout shows what its guard ring needs there.
 
 SRAM rows
 ~~~~~~~~~
