@@ -364,6 +364,54 @@ The analog team must confirm:
 * the connection of the lanes, REXT and the analog supply through the pad's 587 ohm secondary
   protection resistor, or the pad or connection that replaces it
 * that their input gates and output drivers need no diode beyond those above
+* that their layout brings the Activ and Metal1 to Metal5 density over the macro that the
+  windows below ask for
+
+Density windows
+---------------
+
+The kit's density rules hold every 800 x 800 um window, stepped by 400 um from the die's lower
+left, to at least 25% Activ (AFil.g2) and 25% of each of Metal1 to Metal5 (MFil.h). Our GDS has
+no layout inside the PHY, so the windows that overlap it count its area as empty. Our fill
+reaches up to 1 um from the PHY's outline on Metal1 to Metal5, and Activ fill stays out of the
+25 um keep-out band (BERKANE-NLM plan, D-PHY corner).
+
+The windows below stay under 25% in our GDS. The best density is what the window would reach
+with every free part outside the PHY (and, for Activ, its band) filled at the densest pattern
+the kit allows, and it stays under 25% in all but two windows. The last column is the density
+that the PHY's own layout must bring over its part of the window for the assembled chip to pass.
+The figures come from ``flow/density_windows.py`` on the signoff-4 layout with the fill of this
+version.
+
+=======  ========================  =========  ========  =====  ==========
+layer    window (um)               PHY share  our fill  best   PHY brings
+=======  ========================  =========  ========  =====  ==========
+Activ    (400, 0)-(1200, 800)      54.6%      18.2%     18.6%  12.4%
+Activ    (400, 400)-(1200, 1200)   85.4%      4.2%      4.4%   24.4%
+Activ    (400, 800)-(1200, 1600)   35.4%      22.8%     23.3%  6.3%
+Activ    (800, 0)-(1600, 800)      54.6%      18.5%     18.9%  12.0%
+Activ    (800, 400)-(1600, 1200)   85.4%      4.2%      4.3%   24.4%
+Activ    (800, 800)-(1600, 1600)   35.4%      23.4%     23.8%  4.6%
+Activ    (1200, 400)-(2000, 1200)  42.7%      18.5%     18.6%  15.2%
+Metal1   (400, 400)-(1200, 1200)   85.4%      7.6%      8.8%   20.4%
+Metal1   (800, 400)-(1600, 1200)   85.4%      7.4%      8.6%   20.6%
+Metal2   (400, 400)-(1200, 1200)   85.4%      9.0%      9.4%   18.8%
+Metal2   (800, 400)-(1600, 1200)   85.4%      8.6%      9.4%   19.2%
+Metal2   (800, 800)-(1600, 1600)   35.4%      22.6%     29.1%  6.7%
+Metal3   (400, 400)-(1200, 1200)   85.4%      9.1%      9.6%   18.6%
+Metal3   (800, 400)-(1600, 1200)   85.4%      7.2%      7.8%   20.8%
+Metal3   (800, 800)-(1600, 1600)   35.4%      23.8%     27.9%  3.5%
+Metal4   (400, 400)-(1200, 1200)   85.4%      10.1%     11.6%  17.4%
+Metal4   (800, 400)-(1600, 1200)   85.4%      9.1%      10.9%  18.7%
+Metal5   (400, 400)-(1200, 1200)   85.4%      10.2%     11.7%  17.3%
+Metal5   (800, 400)-(1600, 1200)   85.4%      8.3%      9.5%   19.6%
+=======  ========================  =========  ========  =====  ==========
+
+The two windows over the PHY's middle need about 20% of Metal1 to Metal5 and 24% of Activ over
+the PHY's own area. On Metal2 and Metal3 the window (800, 800)-(1600, 1600) could reach 25% in
+our GDS alone. Its free space lies in narrow channels between the routing of channel 2, where
+our lattice fill takes only about half of it, so until the fill places bars that fit those
+channels the PHY must bring the figures above there too.
 
 Hand-off views
 --------------
