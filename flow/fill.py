@@ -239,6 +239,9 @@ BASE_SQUARES = [2.29, 1.0]
 DENSE_SQUARES = [5.0, 2.29, 1.0]
 RAIL_BARS = [(5.0, 2.5), (2.29, 2.5)]
 CHANNEL_BAR = (1.0, 5.0)
+FILL_WIDTH = 1.0                 # MFil.a1
+FILL_SIZE = 5.0                  # MFil.a2
+SLICES = (pya.Polygon.TD_simple, pya.Polygon.TD_vtrapezoids)    # horizontal and vertical slabs
 VERTICAL = {2, 4}
 ROW_HEIGHT = 3.78
 RAIL_HALF_WIDTH = 0.22
@@ -322,6 +325,8 @@ rail_lattices = bar_lattices()
 dense_squares = square_lattices(DENSE_SQUARES)
 channels = {vertical: channel_lattices(vertical) for vertical in (False, True)}
 dense_lattices = {level: (rail_lattices if level == 1 else []) + dense_squares + channels[level in VERTICAL] for level in METALS}
+cut_pitch = FILL_SIZE + METAL_SPACE
+cells_lattice = lattice_cell(FILL_SIZE, FILL_SIZE, cut_pitch, cut_pitch, origin_x + METAL_SPACE / 2, origin_y + METAL_SPACE / 2)
 
 
 def fill_metal(number, lattices, box):
@@ -362,30 +367,123 @@ def fill_metal(number, lattices, box):
     layout.delete_layer(scratch_fill)
 
 
+# FREE-FORM FILL
+# Where the lattices still leave a window low, its fill is cleared again and the open space itself
+# becomes the fill, and the dense lattices then take what it left. The open space is cut
+# into the 5 um cells of a lattice whose 0.42 um gaps fall on the tile edges, so no piece exceeds
+# MFil.a2 and pieces of different cells keep their spacing. Each cell's pieces are split into
+# rectangles, once in horizontal and once in vertical slabs, and a rectangle is kept only if it is
+# at least 1 um on both sides and 0.42 um clear of the rectangles already kept in its cell, largest
+# first. Each cell keeps the slicing that gives it more metal. This drops the slivers and necks
+# that an opening alone leaves.
+def box_gap(first, second):
+    across = max(0, second.left - first.right, first.left - second.right)
+    along = max(0, second.bottom - first.top, first.bottom - second.top)
+    return math.hypot(across, along)
+
+
+def covered(rectangles):
+    return sum(rectangle.area() for rectangle in rectangles)
+
+
+def free_fill(number, box):
+    processor = pya.TilingProcessor()
+    processor.input("drawn", layout, top.cell_index(), layer(number, 0))
+    processor.input("filler", layout, top.cell_index(), layer(number, FILLER))
+    processor.input("nofill", layout, top.cell_index(), layer(number, NOFILL))
+    processor.input("slit", layout, top.cell_index(), layer(number, SLIT))
+    processor.input("area", layout, top.cell_index(), scratch_area)
+    processor.input("blocked", layout, top.cell_index(), scratch_blocked)
+    processor.input("cells", layout, cells_lattice.cell_index(), scratch_lattice)
+    processor.var("space", um(METAL_SPACE))
+    processor.var("half_space", um(METAL_SPACE / 2))
+    processor.var("half_width", um(FILL_WIDTH / 2))
+    processor.dbu = dbu
+    processor.frame = box
+    processor.tile_size(SQUARE_TILE, SQUARE_TILE)
+    processor.tile_origin(box.left, box.bottom)
+    processor.tile_border(1.0, 1.0)
+    processor.threads = THREADS
+    scratch_fill = layout.insert_layer(pya.LayerInfo())
+    processor.output("fill", layout, top.cell_index(), scratch_fill)
+    processor.queue("var open = (area & _tile.sized(-half_space)) - blocked - drawn.sized(space) - filler.sized(space) - nofill - slit;"
+                    " open = open.sized(-half_width).sized(half_width) & cells;"
+                    " _output(fill, open.sized(-half_width).sized(half_width));")
+    layout.update()
+    processor.execute("free-form fill")
+    pieces = pya.Region(top.shapes(scratch_fill))
+    layout.delete_layer(scratch_fill)
+
+    slabs = {}
+    for piece in pieces.each():
+        middle = piece.bbox().center()
+        key = (math.floor((middle.x * dbu - origin_x) / cut_pitch), math.floor((middle.y * dbu - origin_y) / cut_pitch))
+        for mode in SLICES:
+            for part in piece.decompose_trapezoids(mode):
+                rectangle = part.bbox()
+                if part.is_box() and min(rectangle.width(), rectangle.height()) >= um(FILL_WIDTH):
+                    slabs.setdefault((key, mode), []).append(rectangle)
+    best = {}
+    for (key, mode), candidates in slabs.items():
+        chosen = []
+        for rectangle in sorted(candidates, key=lambda candidate: (-candidate.area(), candidate.left, candidate.bottom)):
+            if all(box_gap(rectangle, other) >= um(METAL_SPACE) for other in chosen):
+                chosen.append(rectangle)
+        if key not in best or covered(chosen) > covered(best[key]):
+            best[key] = chosen
+    kept = pya.Region()
+    for chosen in best.values():
+        for rectangle in chosen:
+            kept.insert(rectangle)
+    top.shapes(layer(number, FILLER)).insert(kept)
+    return kept.area() * dbu * dbu
+
+
+def low_zone(values):
+    low = pya.Region()
+    for window, value in zip(windows, values):
+        if value < MINIMUM:
+            low.insert(window)
+    return low.merged() & inner
+
+
+def clear_fill(number, zone):
+    """Take out the fill inside the zone and make the zone the area to fill."""
+    filler = layer(number, FILLER)
+    squares = pya.Region(top.shapes(filler))
+    top.shapes(filler).clear()
+    top.shapes(filler).insert(squares.outside(zone) + squares.overlapping(zone).not_inside(zone))
+    top.shapes(scratch_area).clear()
+    top.shapes(scratch_area).insert(zone)
+
+
+def zone_box(zone):
+    """The zone's bounding box, widened to the first round's tile grid."""
+    outline = zone.bbox().to_dtype(dbu)
+    left = origin_x + math.floor((outline.left - origin_x) / SQUARE_TILE) * SQUARE_TILE
+    bottom = origin_y + math.floor((outline.bottom - origin_y) / SQUARE_TILE) * SQUARE_TILE
+    return pya.DBox(left, bottom, outline.right, outline.top)
+
+
 whole = pya.DBox(origin_x, origin_y, frame.right, frame.top)
 for level, number in METALS.items():
     top.shapes(scratch_area).insert(inner)
     fill_metal(number, base_lattices, whole)
     values, total = densities(number)
 
-    low = pya.Region()
-    for window, value in zip(windows, values):
-        if value < MINIMUM:
-            low.insert(window)
+    low = low_zone(values)
     if not low.is_empty():
-        low = low.merged() & inner
-        filler = layer(number, FILLER)
-        squares = pya.Region(top.shapes(filler))
-        top.shapes(filler).clear()
-        top.shapes(filler).insert(squares.outside(low) + squares.overlapping(low).not_inside(low))
-        top.shapes(scratch_area).clear()
-        top.shapes(scratch_area).insert(low)
-        # The zone's tiles must stand on the grid of the first round's.
-        zone = low.bbox().to_dtype(dbu)
-        left = origin_x + math.floor((zone.left - origin_x) / SQUARE_TILE) * SQUARE_TILE
-        bottom = origin_y + math.floor((zone.bottom - origin_y) / SQUARE_TILE) * SQUARE_TILE
-        fill_metal(number, dense_lattices[level], pya.DBox(left, bottom, zone.right, zone.top))
+        clear_fill(number, low)
+        fill_metal(number, dense_lattices[level], zone_box(low))
         values, total = densities(number)
+
+    low = low_zone(values)
+    if not low.is_empty():
+        clear_fill(number, low)
+        added = free_fill(number, zone_box(low))
+        fill_metal(number, dense_lattices[level], zone_box(low))
+        values, total = densities(number)
+        log("Metal%d: free-form fill %.0f um2" % (level, added))
     top.shapes(scratch_area).clear()
     log("Metal%d: %.1f%% global, windows %.1f%% to %.1f%%" % (level, 100 * total, 100 * min(values), 100 * max(values)))
 
@@ -393,7 +491,7 @@ for name, number in (("Activ", ACTIV[0]), ("GatPoly", GATPOLY[0])):
     values, total = densities(number)
     log("%s: %.1f%% global, windows %.1f%% to %.1f%%" % (name, 100 * total, 100 * min(values), 100 * max(values)))
 
-for lattice in base_lattices + rail_lattices + dense_squares + channels[False] + channels[True]:
+for lattice in base_lattices + rail_lattices + dense_squares + channels[False] + channels[True] + [cells_lattice]:
     layout.delete_cell_rec(lattice.cell_index())
 layout.delete_layer(scratch_area)
 layout.delete_layer(scratch_blocked)
