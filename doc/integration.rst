@@ -376,42 +376,39 @@ no layout inside the PHY, so the windows that overlap it count its area as empty
 reaches up to 1 um from the PHY's outline on Metal1 to Metal5, and Activ fill stays out of the
 25 um keep-out band (BERKANE-NLM plan, D-PHY corner).
 
-The windows below stay under 25% in our GDS. The best density is what the window would reach
-with every free part outside the PHY (and, for Activ, its band) filled at the densest pattern
-the kit allows, and it stays under 25% in all but two windows. The last column is the density
-that the PHY's own layout must bring over its part of the window for the assembled chip to pass.
-The figures come from ``flow/density_windows.py`` on the signoff-4 layout with the fill of this
-version.
+The windows below stay under 25% in the GDS of release 1.0. The best density is what the window
+would reach with every free part outside the PHY (and, for Activ, its band) filled at the densest
+pattern the kit allows, and every one of them stays under 25%, because the PHY covers 35 to 85%
+of the window. The last column is the density that the PHY's own layout must bring over its
+part of the window for the assembled chip to pass. The figures come from
+``flow/density_windows.py`` on the release GDS. Every other window of every layer is at 25% or
+more, and no window is over its maximum.
 
 =======  ========================  =========  ========  =====  ==========
 layer    window (um)               PHY share  our fill  best   PHY brings
 =======  ========================  =========  ========  =====  ==========
 Activ    (400, 0)-(1200, 800)      54.6%      18.2%     18.6%  12.4%
 Activ    (400, 400)-(1200, 1200)   85.4%      4.2%      4.4%   24.4%
-Activ    (400, 800)-(1200, 1600)   35.4%      22.8%     23.3%  6.3%
+Activ    (400, 800)-(1200, 1600)   35.4%      22.7%     23.3%  6.4%
 Activ    (800, 0)-(1600, 800)      54.6%      18.5%     18.9%  12.0%
 Activ    (800, 400)-(1600, 1200)   85.4%      4.2%      4.3%   24.4%
-Activ    (800, 800)-(1600, 1600)   35.4%      23.4%     23.8%  4.6%
+Activ    (800, 800)-(1600, 1600)   35.4%      23.3%     23.8%  4.7%
 Activ    (1200, 400)-(2000, 1200)  42.7%      18.5%     18.6%  15.2%
-Metal1   (400, 400)-(1200, 1200)   85.4%      7.6%      8.8%   20.4%
-Metal1   (800, 400)-(1600, 1200)   85.4%      7.4%      8.6%   20.6%
-Metal2   (400, 400)-(1200, 1200)   85.4%      9.0%      9.4%   18.8%
-Metal2   (800, 400)-(1600, 1200)   85.4%      8.6%      9.4%   19.2%
-Metal2   (800, 800)-(1600, 1600)   35.4%      22.6%     29.1%  6.7%
-Metal3   (400, 400)-(1200, 1200)   85.4%      9.1%      9.6%   18.6%
-Metal3   (800, 400)-(1600, 1200)   85.4%      7.2%      7.8%   20.8%
-Metal3   (800, 800)-(1600, 1600)   35.4%      23.8%     27.9%  3.5%
-Metal4   (400, 400)-(1200, 1200)   85.4%      10.1%     11.6%  17.4%
-Metal4   (800, 400)-(1600, 1200)   85.4%      9.1%      10.9%  18.7%
-Metal5   (400, 400)-(1200, 1200)   85.4%      10.2%     11.7%  17.3%
-Metal5   (800, 400)-(1600, 1200)   85.4%      8.3%      9.5%   19.6%
+Metal1   (400, 400)-(1200, 1200)   85.4%      8.6%      8.8%   19.2%
+Metal1   (800, 400)-(1600, 1200)   85.4%      8.2%      8.4%   19.7%
+Metal2   (400, 400)-(1200, 1200)   85.4%      9.3%      9.4%   18.4%
+Metal2   (800, 400)-(1600, 1200)   85.4%      9.1%      9.3%   18.6%
+Metal3   (400, 400)-(1200, 1200)   85.4%      9.5%      9.6%   18.1%
+Metal3   (800, 400)-(1600, 1200)   85.4%      7.7%      7.8%   20.3%
+Metal4   (400, 400)-(1200, 1200)   85.4%      11.3%     11.6%  16.1%
+Metal4   (800, 400)-(1600, 1200)   85.4%      10.4%     10.9%  17.1%
+Metal5   (400, 400)-(1200, 1200)   85.4%      11.5%     11.8%  15.9%
+Metal5   (800, 400)-(1600, 1200)   85.4%      9.1%      9.4%   18.6%
 =======  ========================  =========  ========  =====  ==========
 
-The two windows over the PHY's middle need about 20% of Metal1 to Metal5 and 24% of Activ over
-the PHY's own area. On Metal2 and Metal3 the window (800, 800)-(1600, 1600) could reach 25% in
-our GDS alone. Its free space lies in narrow channels between the routing of channel 2, where
-our lattice fill takes only about half of it, so until the fill places bars that fit those
-channels the PHY must bring the figures above there too.
+The two windows over the PHY's middle need 16 to 20% of Metal1 to Metal5 and 24% of Activ over
+the PHY's own area. The other Activ windows, which take in only an edge of the PHY, need 5 to
+15%. The analog team's layout, with its own fill, must reach these figures.
 
 Hand-off views
 --------------

@@ -21,3 +21,11 @@ ci-3,3b2d281,ci,2,,,,,,,,,clean-clone make ci passed in 352 s with the DDR order
 signoff-4,19f6258,signoff,2,60101,1359200,-0.707,,-0.044,0,32,62.7,SIGNOFF OPEN with 27 checks passing; scan lockup latch at the rising-to-falling turn; core setup +0.957 ns slow; LVS clean; DRC only 32 density windows over the PHY; IR 1.20% VDD 1.11% VSS; 108.4 mW; mutants 28 of 30; own checks all pass
 faults-1,575a207,signoff --only,2,,,,,,,,,faults 7 of 7 with the planted fault that holds vid_data after a line
 mutants-1,4b830da,signoff --only,2,,,,,,,,,bench 12 runs pass with test=cold_start; mutants 29 of 30 and 19 of 20; lines 99.4% branches 98.7%
+vw1,83b85f9,flow from signoff-4 placement,2,,,-0.548,,0.117,,,,video window only (make window-report on the flow's extraction); a buf_16 drives every video pad; slow corner
+vw2,e7bddfd,flow from signoff-4 placement,2,,,-0.239,,-0.188,,,,video window only; vid_clk select delayed by dlygate4sd2_1; typical -0.205/+0.029 fast -0.143/+0.190
+vw3,428dcba,flow from signoff-4 placement,2,,,-0.220,,-0.162,,,,video window only; spine root on the host clock mux; typical -0.195/+0.045 fast -0.136/+0.200
+so-vw3,428dcba,signoff --only,2,,,-0.225,,-0.169,,,,parasitics slack clocks electrical on the vw3 layout; only the four window items fail; clocks pass
+signoff-5,a0c8a1e,signoff --only,2,60101,1357600,-0.225,,-0.169,,32,,layout checks on the vw3 changes with the signoff-4 fill; LVS clean; IR and power pass; DRC only the 32 density windows; 100 min on 6 cores
+gatesim-1,beb3752,signoff --only,2,,,,,,,,,gatesim passes with the new bench run test=cold_start
+lvs-fill,90a48c1,signoff --only,2,,,,,,,,,LVS clean on the signoff-4 layout with the fill of 90a48c1 whose GatPoly crosses Activ fill
+ci-4,07e7d0a,ci,2,,,,,,,,,clean-clone make ci passed in 478 s with an empty HOME
