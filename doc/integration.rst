@@ -226,22 +226,25 @@ Video output window
 
 vid_data[11:0], vid_fval and vid_lval must switch within 1.0 ns of each vid_clk edge at the
 pins, into 10 pF, with the 0.6 ns setup uncertainty of vid_clk and 5% derates. Each pin is
-timed against the vid_clk edge that the same clk_host edge makes. Setup is missed at every
-corner and hold at the slow corner. These figures are from run signoff-4 (commit 19f6258). Work
-on the window is under way, and its results will replace them.
+timed against the vid_clk edge that the same clk_host edge makes. The window is missed at every
+corner in setup and at the slow corner in hold. These are the figures of the release run
+(release-1.0):
 
 ======================  ========  ========  ========
 slack (ns)              slow      typical   fast
 ======================  ========  ========  ========
-setup, 1.0 ns window    -0.707    -0.493    -0.323
-hold, 1.0 ns window     -0.044    +0.128    +0.271
+setup, 1.0 ns window    -0.225    -0.197    -0.137
+hold, 1.0 ns window     -0.169    +0.043    +0.200
 ======================  ========  ========  ========
 
-The kit's Out30mA pad alone takes about 4 ns into 10 pF at the slow corner, so the 5% derate on
-it nearly uses up the 0.4 ns that the uncertainty leaves (BERKANE-NLM plan, Output window). A
-receiver that samples the data on the vid_clk edges must allow for the miss in the table. The
-timing read-back of ``make handoff-check`` finds the same window on the hand-off views to
-within 5 ps.
+Every output pad is driven by a buf_16 beside its DDR cell, vid_clk's own select is delayed by
+about 0.3 ns at the slow corner to balance setup against hold, and the spine's root hangs on the
+host clock mux itself. What is left is mostly the 5% derate on the two pads' 4 ns, which alone
+takes the 0.40 ns that the window leaves late (run record "Output window of the video pins").
+Counted with the same uncertainty and derates, the pins switch up to 1.23 ns after and 1.17 ns
+before the vid_clk edge at the slow corner, against 1.0 ns each way, and a receiver must allow
+for that. The timing read-back of ``make handoff`` finds the same window on the hand-off views
+to within 5 ps.
 
 Board load and drivers
 ----------------------
