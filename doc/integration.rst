@@ -16,7 +16,7 @@ a bus bit), and a supply pad is ``u_pad_<supply>_<edge><n>``, numbered from the 
 (``u_pad_vdd_north0``). The bond pad centres are in die coordinates, with the origin at the
 southwest corner of the die.
 
-The table is the pad list of the signoff-4 layout. ``handoff/pad_list.tcl`` wrote it from the
+The table is the pad list of the release-1.0 layout. ``handoff/pad_list.tcl`` wrote it from the
 routed database as ``build/handoff/pads.csv`` (``make handoff``), and ``handoff/pad_table.py``
 turned the CSV into this table. The floorplan check holds every pad to this edge, place and cell,
 and fails on a layout with two pads swapped.
@@ -209,16 +209,16 @@ The spi_cs_n row matters because the falling-edge SPI flops are released from th
 chip select, and their timing exception rests on that order (BERKANE-NLM plan, Timing
 exceptions).
 
-On the hand-off views of the signoff-4 layout, the timing read-back of ``make handoff-check``
+On the hand-off views of the release-1.0 layout, the timing read-back of ``make handoff``
 finds these margins at the pins:
 
 =====================================  ========  ========  ========
 slack (ns)                             slow      typical   fast
 =====================================  ========  ========  ========
-spi_mosi, spi_cs_n setup               7.203     7.686     7.971
-spi_mosi, spi_cs_n hold                5.487     5.294     5.181
-spi_miso setup                         5.155     8.391     10.060
-spi_miso hold                          31.964    29.064    27.641
+spi_mosi, spi_cs_n setup               7.185     7.689     7.979
+spi_mosi, spi_cs_n hold                5.427     5.245     5.145
+spi_miso setup                         5.231     8.423     10.071
+spi_miso hold                          31.940    29.061    27.644
 =====================================  ========  ========  ========
 
 Video output window
@@ -268,7 +268,7 @@ applies its own.
 Supply pads and current
 -----------------------
 
-The table gives the DC current of every core supply pad on the workload of run signoff-4, from
+The table gives the DC current of every core supply pad on the workload of run release-1.0, from
 sign-off's current map, as the pad EM check (``checks/pad_em_check.py``) reads it. Pads are
 listed from the edge's first, with the edge's total in parentheses. Each pad's limit is its
 TopMetal2 connection at the technology LEF's DC current density of 16 mA/um, 65 um for a VDD pad
@@ -277,25 +277,25 @@ TopMetal2 connection at the technology LEF's DC current density of 16 mA/um, 65 
 ======  =====================================  =====================================  =====  =====
 edge    VDD pads, mA                           VSS pads, mA                           IOVDD  IOVSS
 ======  =====================================  =====================================  =====  =====
-north   2.293, 0.624, 14.272 (17.2)            0.283, 0.492, 12.695 (13.5)            2      1
+north   2.285, 0.624, 14.259 (17.2)            0.282, 0.491, 12.678 (13.5)            2      1
 east    none                                   none                                   1      1
-south   0.091, 14.581 (14.7)                   0.107, 14.276 (14.4)                   1      1
-west    5.027, 24.660, 12.091 (41.8)           8.144, 24.531, 13.736 (46.4)           0      1
+south   0.090, 14.561 (14.7)                   0.107, 14.245 (14.4)                   1      1
+west    5.019, 24.599, 12.047 (41.7)           8.130, 24.465, 13.702 (46.3)           0      1
 ======  =====================================  =====================================  =====  =====
 
-The worst pad carries 24.7 mA (u_pad_vdd_west1) against 1,040 mA. The workload's power is
-108.4 mW in run signoff-4, which includes the D-PHY's 9.6 mW, an estimate. The I/O supply pads
+The worst pad carries 24.6 mA (u_pad_vdd_west1) against 1,040 mA. The workload's power is
+108.3 mW in run release-1.0, which includes the D-PHY's 9.6 mW, an estimate. The I/O supply pads
 are not in the check, so no current is given for them.
 
 IR drop
 -------
 
-Static IR drop on the workload of run signoff-4, against the limit of 3% of 1.2 V (36 mV):
+Static IR drop on the workload of run release-1.0, against the limit of 3% of 1.2 V (36 mV):
 
 ======  ==========  ========
 rail    drop        of 1.2 V
 ======  ==========  ========
-VDD     14.4 mV     1.20%
+VDD     14.3 mV     1.19%
 VSS     13.3 mV     1.11%
 ======  ==========  ========
 
@@ -356,7 +356,7 @@ lanes, for the bias resistor on REXT and for the analog supply, so the connectio
 with the analog team before tape-out.
 
 Because the macro's layout is not in our GDS, the route stage puts an antenna diode beside each
-of its input pins and beside every gate that it drives (28 in run signoff-4).
+of its input pins and beside every gate that it drives (28 in run release-1.0).
 
 The analog team must confirm:
 
@@ -453,7 +453,7 @@ in ``handoff/``. Nothing built is committed.
      - the pad list
      - the floorplan check holds the layout to the plan
 
-``make handoff-check`` reads each view back, and a read-back that cannot run fails.
+``make handoff`` reads each view back after writing it, and a read-back that cannot run fails.
 ``make handoff-check-bad`` shows each one failing on a bad copy of its view: a LEF without the irq
 pin, a netlist without one fill cell, a SPEF cut after half its nets, a model without the arcs
 into irq and a fast model with the slow delays, and a GDS without one SRAM.
@@ -476,23 +476,23 @@ Notes on the views:
   corner's libraries. It states its units (ns, pF), and the timer warns where a reader's
   libraries use others.
 
-On the signoff-4 layout, ``make handoff``, ``handoff-check`` and ``handoff-check-bad`` take 21 s,
-11 s and 16 s at THREADS=2. The read-back gives these figures for mode func, beside those of
-run signoff-4:
+In the release run (release-1.0), ``make handoff`` took 25 s at THREADS=8 and
+``make handoff-check-bad`` 18 s. The read-back gives these figures for mode func, beside those of
+the sign-off:
 
 =====================================  ==========  ==========  ==========
 read-back                              slow        typical     fast
 =====================================  ==========  ==========  ==========
-worst setup, hand-off views (ns)       -0.705      -0.490      -0.321
-worst setup, run signoff-4 (ns)        -0.707      -0.493      -0.323
-worst hold, hand-off views (ns)        -0.043      +0.132      +0.113
-worst hold, run signoff-4 (ns)         -0.044      +0.128      +0.109
-model, clk_host to vid_clk (ns)        5.263       3.201       2.159
-model, clk_core minimum period (ns)    7.835       4.929       3.253
+worst setup, hand-off views (ns)       -0.224      -0.195      -0.134
+worst setup, release-1.0 (ns)          -0.225      -0.197      -0.137
+worst hold, hand-off views (ns)        -0.169      +0.045      +0.112
+worst hold, release-1.0 (ns)           -0.169      +0.043      +0.114
+model, clk_host to vid_clk (ns)        5.352       3.210       2.176
+model, clk_core minimum period (ns)    7.790       4.719       3.170
 =====================================  ==========  ==========  ==========
 
-The instance count of the GDS and of the netlist with physical cells is 247,303, the routed
-layout's, and 73,633 without the physical cells. 129 drivers have no parasitics, every one of
+The instance count of the GDS and of the netlist with physical cells is 247,656, the routed
+layout's, and 73,831 without the physical cells. 129 drivers have no parasitics, every one of
 them an unused output with no load (128 SRAM data outputs and the D-PHY's CLK_ACTIVE).
 
 The D-PHY stays a black box in every view we produce. The analog team's GDS is merged at the

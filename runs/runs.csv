@@ -29,3 +29,5 @@ signoff-5,a0c8a1e,signoff --only,2,60101,1357600,-0.225,,-0.169,,32,,layout chec
 gatesim-1,beb3752,signoff --only,2,,,,,,,,,gatesim passes with the new bench run test=cold_start
 lvs-fill,90a48c1,signoff --only,2,,,,,,,,,LVS clean on the signoff-4 layout with the fill of 90a48c1 whose GatPoly crosses Activ fill
 ci-4,07e7d0a,ci,2,,,,,,,,,clean-clone make ci passed in 478 s with an empty HOME
+ci-5,e5ee7f4,ci,2,,,,,,,,,clean-clone make ci passed in 470 s with an empty HOME, beside the release run
+release-1.0,f2b2e6a,signoff,2,60101,1357576,-0.225,,-0.169,0,17,62.7,clean clone; make signoff 6556 s then make handoff 25 s; SIGNOFF OPEN with 27 checks passing; core setup +1.013 ns slow; LVS clean; DRC only 17 density windows over the PHY; IR 1.19% VDD 1.11% VSS; 108.3 mW; mutants 29 of 30; own checks and hand-off read-backs pass
