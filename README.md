@@ -4,91 +4,129 @@ BERKANE-NLM is a non-local-means raw-tap denoiser for 4-tap iToF depth cameras, 
 at 115 MHz. It takes CSI-2 RAW12 lines from a 320 x 240 sensor over a two-lane D-PHY, filters
 every tap with 3 x 3 patches over a 5 x 5 search window, and sends the filtered 12-bit taps to
 the host on a DDR port with a forwarded clock. Twelve 512 x 64 SRAMs hold eight line buffers and
-four column-sum stores; the D-PHY receiver is a black box in the southwest corner of an L-shaped
-core inside a 68-pad ring. The chip is signed off flat as the level `berkane`.
+four column-sum stores, and the D-PHY receiver is a black box in the southwest corner of an
+L-shaped core inside a 68-pad ring. The chip is signed off flat as the level `berkane`.
 
-<img src="runs/chip.png" width="400" alt="routed chip, run signoff-4">
+<img src="runs/chip.png" width="400" alt="routed chip of release 1.0">
 
-*Routed chip of run signoff-4: the D-PHY in the southwest corner, four rows of three SRAM
-strips (rows 2 and 3 back to back), channel 2 full of the filter's lanes, and the southeast
-region mostly filler.*
+*The routed chip of release 1.0 (run release-1.0): the D-PHY in the southwest corner, four rows
+of three SRAM strips (rows 2 and 3 back to back), channel 2 full of the filter's lanes, and the
+southeast region mostly filler.*
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. **The chip is not signed off.** The release run,
+release-1.0, built the layout from a clean checkout of commit `f2b2e6a` with an empty build
+folder and ran `make signoff` and `make handoff` on it. It ends **SIGNOFF OPEN**: 27 checks
+pass, and every check that fails is on the pending list ([signoff/pending](signoff/pending)).
+The tagged commit adds only documents, run records and the pending list's reasons to `f2b2e6a`.
+The run, its time and how its figures compare with this page are in
+[runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Targets and results
 
-The design is not signed off: run signoff-4 ends SIGNOFF OPEN, with every miss on the pending
-list. Figures come from the runs named, all at LANES 2, recorded under [runs/](runs/).
+All figures are at LANES 2, from the run named, recorded under [runs/](runs/).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 3% uncertainty | setup slack >= 0 at 8.695 ns | +0.957 ns | signoff-4 |
-| hold, every mode and corner | >= 0 | met except the video pins (-0.044 ns, slow corner) | signoff-4 |
-| output window at the pins | within 1.0 ns of vid_clk | -0.707 ns setup, -0.044 ns hold (slow); -0.493 and -0.323 ns setup (typical, fast) | signoff-4 |
-| pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | signoff-4 bench, test=workload |
-| lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | signoff-4 |
-| cells | about 31,000 planned, at most 62,000 | 60,101 (55,876 logic) | signoff-4 |
-| starting utilization over the L | 52% | 52.1% (1.076 + 1.801 mm2 over 5.52 mm2) | own floorplan check, signoff-4 layout |
-| byte-clock insertion delay | <= 2.7 ns | 1.21 to 1.29 ns | own check, signoff-4 layout |
-| static IR drop per rail | <= 3% | VDD 1.20% (14.4 mV), VSS 1.11% (13.3 mV) | signoff-4 |
-| supply pad current | within DC EM limit | 24.7 mA worst, limit 1,040 mA | own check on the signoff-4 current map |
-| power on the workload | | 108.4 mW | signoff-4 |
-| LVS | clean | clean | signoff-4 |
-| DRC | clean | 32 density windows over the D-PHY black box, nothing else | signoff-4 |
-| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | signoff-4 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutants-1 |
+| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | release-1.0 |
+| hold, every mode and corner | >= 0 | +0.114 ns worst, except the video pins | release-1.0 |
+| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225, -0.197, -0.137 ns (slow, typical, fast), hold -0.169 ns (slow) | release-1.0 |
+| pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | release-1.0 bench, test=workload |
+| lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | release-1.0 |
+| cells | about 31,000 planned, at most 62,000 | 60,101 (55,876 logic) | release-1.0 |
+| starting utilization over the L | 52% | 52.1% (2.877 of 5.524 mm2) | own floorplan check, release-1.0 layout |
+| byte-clock insertion delay | <= 2.7 ns | 1.16 to 1.29 ns | own check, release-1.0 layout |
+| static IR drop per rail | <= 3% | VDD 1.19% (14.3 mV), VSS 1.11% (13.3 mV) | release-1.0 |
+| supply pad current | within DC EM limit | 24.6 mA worst, limit 1,040 mA | own check on the release-1.0 current map |
+| power on the workload | | 108.3 mW | release-1.0 |
+| LVS | clean | clean | release-1.0 |
+| DRC | clean | 17 density windows over the D-PHY black box (AFil.g2 7, M1Fil.h to M5Fil.h 2 each), nothing else | release-1.0 |
+| signal wiring above Metal5 | none | none (own top-layer check) | release-1.0 layout |
+| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | release-1.0 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | release-1.0 |
 
-## Status
+## Closed
 
-Closed: the specification and interface ([doc/](doc/)), the bit-exact reference model
-([model/](model/)) with its generated cases ([tests/cases/](tests/cases/)), the RTL at full
-size ([rtl/](rtl/)), the self-checking testbench ([tb/](tb/)) whose twelve runs pass in sign-off,
-the constraints of modes `func` and `shift` ([constraints/](constraints/)), synthesis, and the
-layout flow from floorplan to the merged chip GDS ([flow/](flow/)), with the project's own bond
-pad ([views/bondpad/](views/bondpad/)) and its own Activ, poly and metal fill.
+- The specification and interface ([doc/](doc/)), the bit-exact reference model
+  ([model/](model/)) with its generated cases ([tests/cases/](tests/cases/)), the RTL at full size
+  ([rtl/](rtl/)), and the self-checking testbench ([tb/](tb/)), whose twelve runs pass at RTL and
+  at gate level.
+- The constraints of modes `func` and `shift` ([constraints/](constraints/)), synthesis, and the
+  layout flow from floorplan to the merged chip GDS with seal ring and fill ([flow/](flow/)),
+  with the project's own bond pad ([views/bondpad/](views/bondpad/)).
+- The hand-off views of [doc/integration.rst](doc/integration.rst): chip GDS, LEF abstract,
+  Liberty models at three corners, netlists with and without physical cells, SPEF at three
+  corners, the SDC of both modes and the pad list. `make handoff` writes them from the routed
+  database and reads each back with the tool that takes it.
+- In release-1.0 every sign-off check passes except the three classes below. Gate-level
+  simulation, equivalence, crossings, LVS, IR drop, power, antenna and the planted faults are
+  among those that pass.
+- The project's own checks pass on the release layout, and each fails on its bad input: scan
+  shift through all four chains, the four-state reset run, the DDR order check, the byte-clock
+  insertion delay, the floorplan and pad list, the supply pads' current, and the top-layer check.
 
-Run signoff-4, the whole sign-off on the current layout, passes 27 checks, among them
-gate-level simulation, equivalence, crossings, LVS, IR drop, power and the planted faults. The
-project's own checks (scan shift through all four chains, the four-state reset run, the DDR
-order check, the byte-clock insertion delay, the floorplan and pad list, and the supply pads'
-current) pass on the same layout, and each fails on its bad input. The runs are described in
-[runs/full_signoff_2_to_4.rst](runs/full_signoff_2_to_4.rst).
+## Open
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
+Each item stands in [signoff/pending](signoff/pending) with its figure and reason.
 
-- the output window of the video pins, which the kit's pads cannot meet with the specified
-  uncertainty and derates ([runs/output_window.rst](runs/output_window.rst));
-- the 44 pad nets whose chip ports are the bond pads' TopMetal2 plates, which the routing
-  limit counts as signal wiring above Metal5;
-- 800 um density windows that overlap the D-PHY black box, whose layout is not in this GDS.
+- **The output window of the video pins.** Strong pad inputs, a centering delay on vid_clk and
+  a shorter shared clock path took the slow-corner miss from 0.707 to 0.225 ns, and the window is
+  still missed at every corner. The 5% derate on the output pads' 4 ns into 10 pF alone takes
+  the 0.40 ns that the window leaves late ([runs/output_window.rst](runs/output_window.rst)).
+- **Routing above Metal5 (`tool:`).** Sign-off's routing check counts a net's ports, and a
+  padded chip's ports are its bond pads on TopMetal2, so it fails the 44 pad nets. The
+  project's own top-layer check stands in (`make top-layer-check`, in `make checks`): it reads
+  the routed DEF and fails on any signal or clock wire or via above Metal5 and on any port shape
+  that is not a bond pad plate. It finds none on the release layout.
+- **Density windows over the D-PHY (`tool:`).** 7 Activ windows and two windows on each of
+  Metal1 to Metal5 stay under 25%, because the black box counts as empty and the PHY covers 35 to
+  85% of each. None can reach 25% with our fill alone. The integration notes give, per layer and
+  window, the density that the PHY's own layout must bring.
 
-Known weaknesses, not counted by sign-off: the kit's deck finds PWell width markers (NW.b1)
-inside the SRAM strips of rows 2 and 3, whose cause is not found; two mutants survive the
-testbench (an inverted clock on one lane's centre gate and a stuck frame-done term), which no
-run can show at the pins, as findings 14 and 15 of the design review explain
-([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Only one SPI write may be made
-between a chip reset and the start of clk_core (finding 13).
+## Known weaknesses
+
+Not counted by sign-off, or found by reasoning:
+
+- Two mutants survive the testbench, an inverted clock on one lane's centre gate and a stuck
+  frame-done term. No run can show either at the pins (design review, findings 14 and 15, and
+  [runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- Only one SPI write may be made between a chip reset and the start of clk_core. A second access
+  cancels the first (design review, finding 13).
+- The sign-off's own copy of the GDS for its well checks keeps the SRAM array's NWell columns of
+  rows 2 and 3 without their taps, so the kit's deck reports 1,548 NW.b1 markers there. The chip
+  GDS itself is clean under the same deck ([runs/nwell_markers.rst](runs/nwell_markers.rst)).
+- The analog pads and the D-PHY have estimated views, so every figure that rests on them is an
+  estimate (integration notes, D-PHY views).
+- Simultaneous switching on the east edge, the power-up order and the I/O supply current are not
+  checked.
 
 ## RTL freeze
 
 The RTL is frozen as of commit `79c7ffe`. Its synthesized standard-cell area (1.076 mm2 at
 LANES 2) and the twelve SRAMs fill the L to 52.1% at the start of placement, and this fixes the
 floorplan: a core box of 2800 x 2313 um in a die of 3520 x 3033 um (10,676,160 um2), derived in
-the plan's Floorplan section. From here on an RTL change needs a reason from a sign-off report,
-a review finding or a failing test, named in its commit message.
+the plan's Floorplan section. An RTL change needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit message. None was made after the freeze.
 
 ## Use
 
-    make ci          # the test command, which CI runs: model test, committed cases, sign-off's
-                     # function checks, the DDR order check, the flow to placement, the floorplan
-                     # check and its bad-input test, equivalence of the placed netlist, sign-off's
-                     # early check
-    make place       # synthesis and the layout flow through placement, into build/
-    make signoff     # the layout from a clean build to GDS, the whole sign-off run, then the
-                     # project's own checks and their bad-input runs
+    make ci             # the test command, which CI runs: model test, committed cases, sign-off's
+                        # function checks, the DDR order check, the flow to placement, the floorplan
+                        # check and its bad-input test, equivalence of the placed netlist, sign-off's
+                        # early check
+    make place          # synthesis and the layout flow through placement, into build/
+    make signoff        # the layout from a clean build to GDS, the whole sign-off run, then the
+                        # project's own checks and their bad-input runs
+    make handoff        # the hand-off views into build/handoff/, each read back
+    make handoff-check-bad   # each read-back on a bad copy of its view, which it must fail
+    make window-report  # the video output window per corner, with its paths
 
-The project needs the installed `signoff` command, OpenROAD, Verilator, KLayout, Python 3 with
-numpy, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
-tools named in [tools/README.rst](tools/README.rst). `build/` may be a link to a cache folder.
+The project needs the installed `signoff` command, which is its sign-off, OpenROAD, Verilator,
+KLayout, Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` may be
+a link to a cache folder. A whole `make signoff` took 110 minutes on 12 cores in the release run.
 
-The figures above come from the runs recorded in [runs/runs.csv](runs/runs.csv), each with its
-commit; run signoff-4 is commit `19f6258`, and its main figures stand in
-[runs/signoff.csv](runs/signoff.csv), which later sign-off runs are held to.
+The runs behind the figures are listed in [runs/runs.csv](runs/runs.csv), each with its commit.
+The main figures of release-1.0 stand in [runs/signoff.csv](runs/signoff.csv), to which later
+sign-off runs are held.
