@@ -31,3 +31,4 @@ lvs-fill,90a48c1,signoff --only,2,,,,,,,,,LVS clean on the signoff-4 layout with
 ci-4,07e7d0a,ci,2,,,,,,,,,clean-clone make ci passed in 478 s with an empty HOME
 ci-5,e5ee7f4,ci,2,,,,,,,,,clean-clone make ci passed in 470 s with an empty HOME, beside the release run
 release-1.0,f2b2e6a,signoff,2,60101,1357576,-0.225,,-0.169,0,17,62.7,clean clone; make signoff 6556 s then make handoff 25 s; SIGNOFF OPEN with 27 checks passing; core setup +1.013 ns slow; LVS clean; DRC only 17 density windows over the PHY; IR 1.19% VDD 1.11% VSS; 108.3 mW; mutants 29 of 30; own checks and hand-off read-backs pass
+ci-6,5f393e7,ci,2,,,,,,,,,clean-clone make ci passed in 391 s with an empty HOME on the release documents
