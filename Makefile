@@ -5,6 +5,7 @@ export LANES THREADS
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 SIGNOFF = signoff run signoff/berkane.toml
 SIGNOFF_OUT = build/signoff

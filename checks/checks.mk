@@ -1,5 +1,7 @@
 CHECK_DIR ?= build/checks
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_RTL ?= $(sort $(wildcard rtl/*.v))
+CHECK_BENCH ?= tb/berkane_tb.sv
 
 # The scan and pad checks take the flow's latest layout (placed, then routed), the clock check the
 # latest one with a clock tree.
@@ -45,7 +47,7 @@ scan-check-bad: $(LAYOUT_DB)
 	grep -E '^chain [0-9]: length .* [1-9][0-9]* wrong' $(CHECK_DIR)/scan_shift_bad.log
 
 # RESET
-reset_sim = $(SIM) $(SIM_OPTIONS) $(SIM_TOP) reset_x_tb -f checks/models.f $(sort $(wildcard rtl/*.v)) \
+reset_sim = $(SIM) $(SIM_OPTIONS) $(SIM_TOP) reset_x_tb -f checks/models.f $(CHECK_RTL) \
 	checks/reset_x_tb.sv $(1) > $(2) 2>&1
 
 reset-check:
@@ -68,8 +70,8 @@ reset-check-bad:
 # runs apart from it. Its bad inputs are faults of the sign-off configuration.
 DDR_CELLS = 15
 DDR_ORDER_TESTS = borders reset_out
-ddr_order = $(SIM) $(SIM_BENCH_OPTIONS) $(SIM_TOP) berkane_tb -f checks/models.f $(sort $(wildcard rtl/*.v)) \
-	tb/berkane_tb.sv checks/ddr_order.sv +test=$(1) > $(2) 2>&1
+ddr_order = $(SIM) $(SIM_BENCH_OPTIONS) $(SIM_TOP) berkane_tb -f checks/models.f $(CHECK_RTL) \
+	$(CHECK_BENCH) checks/ddr_order.sv +test=$(1) > $(2) 2>&1
 
 ddr-order-check:
 	mkdir -p $(CHECK_DIR)

@@ -35,7 +35,7 @@ D-PHY macro and carry no core logic.
    * - spi_miso
      - out
      - north
-     - SPI read data, 0 when not in a read data phase
+     - SPI read data, and the decision on each access in its cycles 16 to 23; 0 otherwise
    * - rst_n
      - in
      - north
@@ -114,10 +114,15 @@ Clock domains and resets
 
 The four clocks are asynchronous. rst_n is asserted asynchronously and released in each domain
 through a two-stage synchronizer, so a domain leaves reset two of its own clock edges after the
-release. CONTROL.rx_reset, CONTROL.out_reset and CONTROL.core_reset are levels: the domain
+release. The SPI port's frame counter and shift registers are the exception: rst_n and
+spi_cs_n high clear them, and the falling edge of spi_cs_n releases them, so every frame is
+counted from its first SCK edge. Only its request and acknowledge registers go through the SCK
+synchronizer, which releases them at the second edge of the first frame, long before their
+first use at the 16th. spi_cs_n must be high when rst_n is released. CONTROL.rx_reset, CONTROL.out_reset and CONTROL.core_reset are levels: the domain
 stays in reset while the bit is 1. The core reset also resets the byte and host domains,
-because both sides of each FIFO must be reset together. No port accepts a transfer while the
-logic behind it is in reset.
+because both sides of each FIFO must be reset together. No transfer is carried out while the
+logic behind its port is in reset. The SPI port takes and holds one access while the register
+file is held in reset by a stopped clk_core (see Accesses while clk_core is stopped).
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +145,9 @@ logic behind it is in reset.
        together with the receiver and the output. Registers and tables keep their values.
        After the release the next frame start is taken.
    * - SPI (spi_cs_n high)
-     - A frame cut short is discarded: no register is written. The next frame starts with
-       the next falling edge of spi_cs_n.
+     - A frame cut short is discarded: no register is written. An access that an earlier
+       frame left held stays held. The next frame starts with the next falling edge of
+       spi_cs_n.
    * - chip (rst_n)
      - Everything, registers and tables included, returns to its reset value.
 
@@ -162,33 +168,84 @@ with spi_cs_n low, bits most significant first.
    * - write
      - 48
      - 0, address[14:0], data[31:0]
-     - 0
+     - 0 for 16 cycles, the decision for 8 cycles, then 0
    * - read
      - 56
      - 1, address[14:0], 8 dummy cycles, don't care for 32 cycles
-     - 0 for 24 cycles, then data[31:0]
+     - 0 for 16 cycles, the decision for 8 cycles, then data[31:0]
 
-An access crosses into the core clock after the last address bit of a read or the 48th bit of
-a write, and takes effect within 5 core cycles of that SCK edge. A read returns the register's
-value at that moment. FILTER fields reach the data path one core cycle after the register
-changes. Any further SCK cycles in the same frame are ignored. A frame with fewer than 48
-(write) or 16 (read) cycles changes nothing. spi_miso is valid 15 ns after the falling edge of
-spi_sck. spi_mosi and spi_cs_n must be set up 10 ns before and held 5 ns after the rising edge.
+Every access is decided at its 16th rising SCK edge, the last address bit. The port takes it
+when the core has acknowledged every access that the port took before, and ignores it
+otherwise. An ignored access changes nothing. A taken access crosses into the core clock after
+the last address bit of a read or the 48th bit of a write, and takes effect within 5 core cycles
+of that SCK edge. A read returns the register's value at that moment. Its data is loaded 8.5 SCK
+cycles after the request, so reads need clk_core above 12 MHz at an SCK of 20 MHz, and clk_core
+must neither start nor stop between a read's 16th rising edge and its 24th falling edge, or the
+read data is not defined. FILTER fields reach the data path one core cycle after the register
+changes. Any further SCK cycles in the same frame are ignored. A frame with fewer than 48 (write)
+or 16 (read) cycles changes nothing. spi_miso is valid 15 ns after the falling edge of spi_sck,
+and is 0 from 15 ns after spi_cs_n rises until the next frame's data. spi_mosi and spi_cs_n must
+be set up 10 ns before and held 5 ns after the rising edge, and spi_cs_n must stay high for at
+least 50 ns between frames.
+
+spi_miso in SCK cycles 16 to 23 of a frame (a read's dummy cycles and the first eight data
+cycles of a write) gives the decision: 0 for a taken access, 1 for an ignored one. An ignored
+read returns 0 in its 32 data cycles. For a write the decision says whether the write is carried
+out if its frame reaches the 48th edge, since a frame cut short is discarded whatever the
+decision.
+
+The core acknowledges each access that it takes, and the acknowledge returns to the SPI port
+through a two-flop synchronizer on SCK. SCK runs only inside frames, which is enough to carry
+it, because the decision at a frame's 16th edge uses the acknowledge as sampled at the 14th edge
+of that frame. An access acknowledged before that edge, less the synchronizer's setup, is
+therefore followed by a taken access, and one acknowledged between the 14th and 16th edges may
+be followed by a taken or an ignored one, which spi_miso reports. With clk_core at 115 MHz the
+acknowledge is back within 4 core cycles (35 ns) of an access's last SCK edge, and the next
+frame's 14th edge comes at least 14 SCK cycles (700 ns at 20 MHz) later, so every access is
+taken, exactly as in release 1.0. This holds for any clk_core above 6 MHz. Below that an access
+that follows another closely can be ignored, and the host must repeat it.
+
+Accesses while clk_core is stopped
+----------------------------------
 
 Registers and tables are in the core domain, so an access is carried out only while clk_core
-runs. The chip reset clears the request crossing on both sides whether clk_core runs or not, and
-the first access after a chip reset is therefore carried out like any other, whatever came before
-the reset. A host that starts clk_core only after rst_n rises may make one write before it starts
-the clock, which is what a user of the chip expects. That write is held and takes effect at the
-sixth rising edge of clk_core, because two edges take the core domain out of reset and four more
-carry the request across.
+runs. The port takes the first access after a chip reset, or after the last access that was
+carried out, and holds it unchanged until clk_core runs. It is then carried out within 4
+clk_core edges, or at the sixth rising edge of clk_core after a chip reset, because two edges
+take the core domain out of reset and four more carry the request across. While an access is
+held, every later access is ignored and shows 1 on spi_miso in its cycles 16 to 23. A host
+that configures the chip before it starts clk_core must therefore make one access, start the
+clock, and then make the rest.
 
-Further accesses while clk_core is stopped do not behave as a user would expect. Every access
-toggles the same request line and the core acts on a change of its level, so a second access
-cancels the first and neither is carried out, and a third leaves only the third. A read while
-clk_core is stopped returns 0 after a chip reset, and otherwise the value of the last read that
-was carried out. The host must start clk_core before its second access and before any read
-(Design review, finding 13).
+A read that is taken while clk_core is stopped is held like a write and carried out later,
+which changes nothing. If clk_core stays stopped until the frame ends, the frame gives the value
+of the last read that was carried out, or 0 after a chip reset, with 0 in its dummy cycles. The
+host cannot tell this case from spi_miso alone, but it drives clk_core and knows that it is
+stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event while an access is held
+     - outcome
+   * - a further read or write
+     - ignored, 1 on spi_miso in cycles 16 to 23, 0 in a read's data cycles
+   * - a frame cut short
+     - discarded, and the held access stays held
+   * - chip reset (rst_n)
+     - the held access is dropped. The chip reset clears both sides of the request and
+       acknowledge crossings whether clk_core runs or not, so the first access after it is
+       taken.
+   * - core reset (CONTROL.core_reset)
+     - none. The register file and the SPI port are not in the core reset, so the held access
+       is carried out once clk_core runs, and a write of CONTROL that ends the core reset is
+       carried out like any other.
+   * - clk_core starts
+     - the held access is carried out, and the next access is taken
+
+In release 1.0 every access toggled the request line whether or not the core had taken the
+one before, so with clk_core stopped a second access cancelled the first and a third left only
+the third (design review, finding 13).
 
 Registers
 ---------
