@@ -1,8 +1,12 @@
 Release 1.0
 ===========
 
-Run release-1.0 is the release run of BERKANE-NLM 1.0. A clean clone of commit ``f2b2e6a``, with
-an empty build folder, ran ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` and then
+Release 1.0 of BERKANE-NLM is commit ``9431016``, also tagged ``v1.0`` where the tag was kept.
+It adds only documents, run records and the pending list's reasons to commit ``f2b2e6a``
+(``git diff --stat f2b2e6a 9431016``).
+
+Run release-1.0 is the release run. A clean clone of commit ``f2b2e6a``, with an empty build
+folder, ran ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` and then
 ``make handoff THREADS=8``. The first builds the layout from synthesis to the filled chip GDS,
 runs the whole sign-off on 12 cores, and then every own check and its bad-input run. The
 ``--record`` option renewed runs/signoff.csv, so the record check was not compared in this run.
@@ -19,7 +23,7 @@ Verdict
 The run ends **SIGNOFF OPEN**. 27 checks pass, four have nothing to judge (frozen, rebuilt and
 levels, and record, whose figures this run wrote), and three fail on items that all stand on the
 pending list, so the chip is not signed off. The pending list of ``f2b2e6a`` still gave the
-signoff-4 reasons for these items. The tagged commit rewrites them from this run, with the
+signoff-4 reasons for these items. In commit ``9431016`` they are rewritten from this run, with the
 routing and density rows as ``tool:`` rows. The failing lines, shortened:
 
 ::

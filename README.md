@@ -15,13 +15,13 @@ southeast region mostly filler.*
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. **The chip is not signed off.** The release run,
-release-1.0, built the layout from a clean checkout of commit `f2b2e6a` with an empty build
-folder and ran `make signoff` and `make handoff` on it. It ends **SIGNOFF OPEN**: 27 checks
-pass, and every check that fails is on the pending list ([signoff/pending](signoff/pending)).
-The tagged commit adds only documents, run records and the pending list's reasons to `f2b2e6a`.
-The run, its time and how its figures compare with this page are in
-[runs/release_1_0.rst](runs/release_1_0.rst).
+Release 1.0 is commit `9431016`, also tagged `v1.0` where the tag was kept. **The chip is not
+signed off.** The release run, release-1.0, built the layout from a clean clone of commit
+`f2b2e6a` with an empty build folder and ran `make signoff` and `make handoff` on it. It ends
+**SIGNOFF OPEN**: 27 checks pass, and every check that fails is on the pending list
+([signoff/pending](signoff/pending)). Commit `9431016` adds only documents, run records and the
+pending list's reasons to `f2b2e6a` (`git diff --stat f2b2e6a 9431016`). The run, its time and
+how its figures compare with this page are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Targets and results
 
