@@ -22,7 +22,11 @@ Verdict
 
 The run ends **SIGNOFF OPEN**. 27 checks pass, four have nothing to judge (frozen, rebuilt and
 levels, and record, whose figures this run wrote), and three fail on items that all stand on the
-pending list, so the chip is not signed off. The pending list of ``f2b2e6a`` still gave the
+pending list, so the chip is not signed off. The report gives the record check as not applicable
+with the note "18 figures were written to runs/signoff.csv, not compared". The 27 is therefore
+the count of a run with ``--record``. A run without it judges the record check against
+runs/signoff.csv and passes it, so it counts 28 passed with routing, drc and slack open as
+here. No such run of the release layout was made. The pending list of ``f2b2e6a`` still gave the
 signoff-4 reasons for these items. In commit ``9431016`` they are rewritten from this run, with the
 routing and density rows as ``tool:`` rows. The failing lines, shortened:
 

@@ -17,10 +17,16 @@ southeast region mostly filler.*
 
 Release 1.0 is commit `9431016`, also tagged `v1.0` where the tag was kept. **The chip is not
 signed off.** The release run, release-1.0, built the layout from a clean clone of commit
-`f2b2e6a` with an empty build folder and ran `make signoff` and `make handoff` on it. It ends
-**SIGNOFF OPEN**: 27 checks pass, and every check that fails is on the pending list
-([signoff/pending](signoff/pending)). Commit `9431016` adds only documents, run records and the
-pending list's reasons to `f2b2e6a` (`git diff --stat f2b2e6a 9431016`). The run, its time and
+`f2b2e6a` with an empty build folder and ran `make signoff SIGNOFF_OPTIONS=--record` and
+`make handoff` on it. Commit `9431016` adds only documents, run records and the pending list's
+reasons to `f2b2e6a` (`git diff --stat f2b2e6a 9431016`).
+
+The run ends **SIGNOFF OPEN**, and every check that fails is on the pending list
+([signoff/pending](signoff/pending)). It counts 27 checks passed, which is the count of a run
+with `--record`. With that option the record check writes the figures to runs/signoff.csv in
+place of comparing them, so it was not applicable. A run without `--record` judges the record
+check against runs/signoff.csv, which holds this run's figures, and passes it, so it counts 28
+passed with the same failures. No such run of release 1.0 is recorded. The run, its time and
 how its figures compare with this page are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Targets and results
