@@ -47,6 +47,42 @@ and the faults check catches it with test=workload::
    video_data_outside_line: caught by bench:run/test=workload: BENCH FAIL vid_data is 0x1a6
    while vid_lval is low (at 489.940 us)
 
+Column-sum store
+----------------
+
+No mutant lies in colsum_store, which holds the four column-sum SRAMs and more flops than any
+other unit (2,824 in the release-1.0 synthesis). Its word registers sit behind clock gates and
+load from the SRAM read registers, which switch on the same edge of the ungated clock. The
+mutants check simulates a copy of the design without delays, in which the gated clock comes
+after those registers have switched and the word registers load the next word, so every run of
+that copy failed before any mutant was in. The sign-off configuration therefore keeps
+colsum_store as written (``[[mutants.keep]]``), and the report of mutants-1 notes it::
+
+   no mutant inside colsum_store: its gated word registers load from flops of the ungated clock,
+   which a delay-free copy races
+
+The 29 of 30 and 19 of 20 below cover the rest of the design. The column sums are exercised only
+by the bench runs whose frames leave the video port. In each of them the testbench compares all
+four taps of every output pixel with the expected output that the reference model wrote into the
+committed cases, and fails on any mismatch outside the window of a reset. Only test=workload
+sends whole frames. The other runs end each frame after its first rows, as the sign-off runs
+them.
+
+================  ===========  =================================================
+run               case         pixels compared
+================  ===========  =================================================
+test=workload     workload     two whole frames
+test=borders      borders      first rows of one frame
+test=zero_weight  zero_weight  first rows of one frame
+test=errors       workload     first rows of each frame
+test=spi_tables   workload     first rows of one frame
+test=slow_link    defaults     first rows of one frame
+test=reset_rx     defaults     rows before the receiver reset, then the next frame
+test=reset_core   defaults     rows before the core reset, then the next frame
+test=reset_out    defaults     rows before the output reset, then the next frame
+test=test_mode    defaults     first rows of one frame in scan capture
+================  ===========  =================================================
+
 Results
 -------
 
@@ -54,7 +90,7 @@ Results
 item                   signoff-4        mutants-1 and faults-1
 =====================  ===============  ========================
 bench runs passing     11 of 11         12 of 12
-mutants, all modules   28 of 30         29 of 30
+mutants, all           28 of 30         29 of 30
 mutants, control       19 of 20         19 of 20
 lines covered          99.4%            99.4% (1014 of 1020)
 branches covered       98.7%            98.7% (473 of 479)

@@ -50,7 +50,7 @@ All figures are at LANES 2, from the run named, recorded under [runs/](runs/).
 | DRC | clean | 17 density windows over the D-PHY black box (AFil.g2 7, M1Fil.h to M5Fil.h 2 each), nothing else | release-1.0 |
 | signal wiring above Metal5 | none | none (own top-layer check) | release-1.0 layout |
 | coverage | 90% lines and branches | 99.4% lines, 98.7% branches | release-1.0 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | release-1.0 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, none in colsum_store | release-1.0 |
 
 ## Closed
 
@@ -97,6 +97,16 @@ Not counted by sign-off, or found by reasoning:
 - Two mutants survive the testbench, an inverted clock on one lane's centre gate and a stuck
   frame-done term. No run can show either at the pins (design review, findings 14 and 15, and
   [runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- The mutants check makes no mutant in colsum_store, so the mutant figures say nothing about it,
+  although it holds the four column-sum SRAMs and more flops than any other unit (2,824 in the
+  synthesis of release-1.0). The sign-off configuration keeps it as written because its gated
+  word registers load from flops of the ungated clock, which the check's delay-free copy
+  races. The column sums are exercised only by the bench runs, which compare all four taps of
+  every pixel that leaves the video port with the reference model's expected output
+  ([tests/cases/](tests/cases/)). test=workload sends two whole frames, and test=borders,
+  test=zero_weight, test=errors, test=spi_tables, test=slow_link, test=reset_rx,
+  test=reset_core, test=reset_out and test=test_mode send the first rows of their frames
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - Only one SPI write may be made between a chip reset and the start of clk_core. A second access
   cancels the first (design review, finding 13).
 - The sign-off's own copy of the GDS for its well checks keeps the SRAM array's NWell columns of
