@@ -67,8 +67,14 @@ carries or the reason for none, and the test or run of this project that covers 
      - serious
      - In test_mode each reset wrapper takes its reset and the SPI clear straight from rst_n,
        held inactive by the tester. test_mode is held by case analysis in shift.
-     - scan shift simulation through every chain with a flush pattern (not written yet);
-       sign-off in mode shift
+     - ``make scan-check``, which ``make signoff`` runs after the sign-off command. It traces
+       the four chains in the routed netlist from scan_out back to scan_in and checks that
+       they hold every scan flop. The simulator then shifts a flush pattern (0101, then 0011,
+       each as long as the longest chain) through all four with test_mode and scan_en high
+       and rst_n held inactive. A reset asserted from inside a chain would clear flops
+       mid-shift and show as wrong bits. On the release-1.0 layout it found 4 chains of 2,786
+       to 2,787 flops, 5,574 bits each, 0 wrong. ``make scan-check-bad`` cuts one chain link, and both the tracing and
+       the shift run must fail on it. Sign-off in mode shift.
    * - 7
      - One DDR output cluster on one clock leaf could not hold the 1.0 ns window: pad rise and
        fall differ, a clock used as data earns no shared-buffer credit, and pads 400 to
