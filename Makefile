@@ -12,7 +12,7 @@ SIGNOFF_OUT = build/signoff
 # --record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OPTIONS ?=
 
-.PHONY: all ci cases cases-check model-test function early signoff handoff handoff-views handoff-check handoff-check-bad clean
+.PHONY: all ci cases cases-check model-test function early signoff handoff handoff-chip handoff-views handoff-check handoff-check-bad clean
 
 all: place picture
 
@@ -37,14 +37,24 @@ function:
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off: the layout from a clean checkout to GDS, the sign-off command, then the
-# project's own checks, whose pad check reads the sign-off run's current map. Every check runs even
-# where an earlier one fails; the target fails if any did.
-signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png
+# The whole sign-off of both levels: release 1.0's layout from a clean checkout to GDS, the ECO of
+# release 1.1 on that routed database, the sign-off command on each level side by side, then the
+# project's own checks on each layout, whose pad check reads its level's current map. Every check
+# runs even where an earlier one fails; the target fails if any did. --record renews the figures
+# of both levels, one run after the other, because both write runs/signoff.csv.
+SIGNOFF_LEVELS = berkane berkane_eco
+signoff_level = $(if $(filter berkane,$(1)),$(SIGNOFF),$(SIGNOFF_ECO)) -j 8 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
+	> $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).exit
+signoff_join = $(if $(filter --record,$(SIGNOFF_OPTIONS)),;,&)
+
+signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png $(SYNTH_NETLIST) $(ECO_NETLIST) eco-layout
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) -j 12 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/berkane; echo $$? > $(SIGNOFF_OUT)/berkane.exit
-	$(MAKE) -k checks checks-bad
-	exit $$(cat $(SIGNOFF_OUT)/berkane.exit)
+	rm -f $(SIGNOFF_LEVELS:%=$(SIGNOFF_OUT)/%.exit)
+	($(call signoff_level,berkane)) $(signoff_join) ($(call signoff_level,berkane_eco)) $(signoff_join) wait
+	for level in $(SIGNOFF_LEVELS); do grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$$level.log; done
+	$(MAKE) -k checks checks-bad; echo $$? > $(SIGNOFF_OUT)/checks.exit
+	$(MAKE) -k eco-checks eco-checks-bad; echo $$? > $(SIGNOFF_OUT)/eco_checks.exit
+	for result in $(SIGNOFF_LEVELS) checks eco_checks; do [ "$$(cat $(SIGNOFF_OUT)/$$result.exit)" = 0 ] || exit 1; done
 
 # HAND-OFF
 # The views of the routed chip for its users, each written from the flow's final database and read
@@ -60,8 +70,11 @@ HANDOFF_VIEWS = $(CHIP).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_CORNERS:%=$(CHIP)_
 handoff_script = mkdir -p $(HANDOFF_DIR) && HANDOFF_DIR=$(HANDOFF_DIR) $(1) $(PNR) -exit handoff/$(2).tcl \
 	> $(HANDOFF_DIR)/$(3).log 2>&1 || (tail -20 $(HANDOFF_DIR)/$(3).log; exit 1)
 
-# make handoff writes every view and reads each back.
-handoff: handoff-check
+# make handoff writes every view of release 1.1's chip and reads each back; handoff-chip does the
+# same for the layout in FLOW_DIR, release 1.0's by default.
+handoff: eco-handoff
+
+handoff-chip: handoff-check
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -129,7 +142,7 @@ handoff-check-bad: handoff-views
 	$(call handoff_must_fail,$(call gds_check,$(HANDOFF_BAD_DIR)/berkane_chip.gds,gds_bad),GDS,gds_bad,RM_IHPSG13_1P_512x64_c2_bm_bist 11 of 12)
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check function ddr-order-check place floorplan-check floorplan-check-bad equiv-place early
+ci: model-test cases-check function function-eco ddr-order-check place floorplan-check floorplan-check-bad equiv-place early
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/cases

@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the requirement
 plan, each looking for one kind of fault (ordinary operation, limits and errors, budgets).
 A second reading of the plan, again from the requirements and the plan alone, added
 findings 10 to 12. Findings 13 to 15 come from the three mutants that survived the testbench in
-run signoff-4. Every row gives the failing case, its severity, the fix that the design
+run signoff-4. Findings 16 to 29 come from a review of release 1.1's SPI held-access change,
+made before its RTL from the interface specification and the change's plan alone. Every row gives the failing case, its severity, the fix that the design
 carries or the reason for none, and the test or run of this project that covers it.
 
 .. list-table::
@@ -138,15 +139,15 @@ carries or the reason for none, and the test or run of this project that covers 
        or an old value. A host that loads its registers before it starts clk_core would
        expect every write to be carried out.
      - moderate
-     - None in the frozen RTL. The interface specification allows one write between the
-       chip reset and the start of clk_core, which takes effect at the sixth clk_core edge,
-       and asks the host to start clk_core before any further access. The chip reset clears
-       the toggle and both core-side flops of its crossing without a clock, so that write is
-       carried out whatever the accesses before the reset were.
-     - bench run test=cold_start makes that write after two chip resets with clk_core
-       stopped, one of them after an odd count of accesses, and fails on the mutant that
-       leaves the toggle out of the reset. The lost second access is not tested, because the
-       specification does not allow it.
+     - Release 1.0 has none: its interface specification allows one write between the chip
+       reset and the start of clk_core, and asks the host to start clk_core before any further
+       access. Release 1.1 holds one access until the core acknowledges it and ignores later
+       ones, with the decision on spi_miso (interface specification, Accesses while clk_core
+       is stopped; findings 16 to 29).
+     - Release 1.0: bench run test=cold_start makes that write after two chip resets with
+       clk_core stopped, one of them after an odd count of accesses, and fails on the mutant
+       that leaves the toggle out of the reset. Release 1.1: the same run goes on with two and
+       three accesses before clk_core starts, which fails on the release 1.0 RTL.
    * - 14
      - The clock pin of the centre clock gate in the lane channel (u_lane_channel.u_gate_center)
        inverted, as the mutants check draws it. Both centre registers (center_issue and
@@ -181,3 +182,105 @@ carries or the reason for none, and the test or run of this project that covers 
        the mutant's only symptom at the pins is data outside a line, every run of the
        testbench now checks that vid_data is 0 while vid_lval is low, which fails on a
        planted fault that holds the taps after a line.
+   * - 16
+     - With clk_core stopped a write is held and a second write is ignored. If the request
+       registers loaded their address and kind at the 16th edge of every frame, the ignored
+       write would overwrite the held one's address, and a held read could turn into a write.
+     - serious
+     - The request registers load only at a read's 16th edge and a write's 48th edge, and
+       only while both held and refused are 0. At the 16th edge refused is still 0, so held
+       decides, and after it refused does. No kind mux is needed.
+     - bench run test=cold_start, two writes and then write, write and read before clk_core
+       starts, each register read back once it runs
+   * - 17
+     - The specification put the whole SPI domain behind a two-edge reset release, and SCK
+       runs only in frames, so the first frame after a chip reset would lose two edges and its
+       access.
+     - serious
+     - None needed in the logic. The frame counter and shift registers are cleared by rst_n
+       and spi_cs_n high and released by spi_cs_n falling. Only the request and acknowledge
+       registers go through the SCK synchronizer, which releases them at the second edge,
+       before their first use at the 16th. The specification now says so.
+     - bench run test=cold_start, the first access after each chip reset with clk_core
+       stopped and running
+   * - 18
+     - rst_n released while spi_cs_n is low and SCK runs would start the frame count at an
+       arbitrary edge.
+     - moderate
+     - The specification requires spi_cs_n to be high when rst_n is released, which the
+       crossing of the frame clear already assumed.
+     - Not tested, because the specification does not allow it.
+   * - 19
+     - held is 1 at the first two edges of the frame after every access, because the
+       acknowledge is sampled only on SCK. Any state that chip select clears or loads would
+       then change with clk_core running.
+     - moderate
+     - None needed. The block reaches only the request registers' synchronous enables, which
+       act at the 16th and 48th edges. The frame clear keeps the pad's chip select, and the
+       netlist edit checks that exactly one chip select gate reaches a reset pin.
+     - equivalence of the ECO's netlist with the synthesized patched RTL in sign-off, and the
+       twelve bench runs, unchanged, on the patched RTL
+   * - 20
+     - clk_core starts or stops inside a read frame. The read data may be the old or the new
+       value, or a mix, while the decision shows 0.
+     - moderate
+     - The specification leaves read data undefined in that case and asks the host not to
+       start or stop clk_core between a read's 16th rising and 24th falling edge.
+     - Not tested, because the outcome is not defined.
+   * - 21
+     - The four new registers are on no scan chain and drive scanned request registers and
+       the spi_miso gate, so a scan test sees them as unknown.
+     - none at the pins
+     - None in the layout, which has no room for a chain change in an ECO. The release 1.1
+       record lists the four registers and the reason.
+     - Not covered. The project's scan check flushes the chains, which the change leaves as
+       they are.
+   * - 22
+     - An earlier access acknowledged between the 14th and 16th edges of the next frame still
+       gets that frame's access ignored.
+     - minor
+     - The specification says which edge the decision reads and that spi_miso reports the
+       outcome either way.
+     - Not tested, because either outcome is allowed.
+   * - 23
+     - A write cut short after its 16th edge shows 0 ("taken") but is discarded.
+     - minor
+     - The specification says the decision holds only if the frame reaches the 48th edge.
+     - bench run test=cold_start, a write cut at cycle 30 with nothing held
+   * - 24
+     - In a frame with extra SCK cycles the new decodes would fire again if the frame count
+       wrapped.
+     - minor
+     - None needed. The count saturates at 63, so each decode fires once a frame.
+     - bench run test=cold_start, a 130-cycle write while an access is held
+   * - 25
+     - No minimum time with spi_cs_n high was given, and the frame clear needs a pulse width.
+     - minor
+     - The specification asks for 50 ns.
+     - Not tested: the testbench keeps every gap above it.
+   * - 26
+     - spi_miso with spi_cs_n high was not specified, and the clears of refused and of the data
+       shift register can leave a short pulse on spi_miso after an ignored read is cut.
+     - minor
+     - The specification gives spi_miso as 0 from 15 ns after spi_cs_n rises.
+     - Not tested at the pins; the pulse needs delays, which the bench does not model.
+   * - 27
+     - A kind mux selected from a bit that moves through the shift register.
+     - minor
+     - None needed: the block has no kind mux (finding 16), and the frame kind is a register
+       loaded at the first edge.
+     - as finding 16
+   * - 28
+     - The specification said no port accepts a transfer while the logic behind it is in
+       reset, yet the SPI port takes an access while a stopped clk_core holds the register
+       file in reset.
+     - minor
+     - The specification now says that no transfer is carried out while the logic is in reset,
+       and that the SPI port takes and holds one access.
+     - bench run test=cold_start, a write before clk_core starts after a chip reset
+   * - 29
+     - With clk_core below about 6 MHz the acknowledge misses the next frame's 14th edge, so
+       close accesses are ignored.
+     - minor
+     - The specification says that below 6 MHz an access can be ignored and must be repeated.
+     - Not tested: every run of the testbench has clk_core at 115 MHz or stopped.

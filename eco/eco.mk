@@ -40,8 +40,11 @@ $(ECO_NETLIST): $(ECO_DESIGN) constraints/berkane_func.sdc tools/synth.tcl \
 		$(SYNTH) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 
 # LAYOUT
-# The GDS, picture and views come from the same rules as the release's, run on the ECO's folder.
+# The GDS, picture and views come from the same rules as the release's, run on the ECO's folder
+# by a make of its own, which must not see these rules.
 eco-layout: $(ECO_FLOW_DIR)/berkane_chip.gds $(ECO_FLOW_DIR)/chip.png
+
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 
 $(ECO_FLOW_DIR)/eco.odb: eco/spi_eco.tcl flow/settings.tcl $(RELEASE_DB)
 	mkdir -p $(ECO_FLOW_DIR)
@@ -52,6 +55,7 @@ $(ECO_FLOW_DIR)/eco.odb: eco/spi_eco.tcl flow/settings.tcl $(RELEASE_DB)
 $(ECO_FLOW_DIR)/berkane_chip.gds $(ECO_FLOW_DIR)/chip.png: $(ECO_FLOW_DIR)/eco.odb flow/gds_merge.py flow/fill.py flow/picture.tcl
 	rm -f $@
 	$(MAKE) -o $(ECO_FLOW_DIR)/eco.odb FLOW_DIR=$(ECO_FLOW_DIR) $@
+endif
 
 # SIGN-OFF OF THE FUNCTION
 function-eco: $(ECO_DESIGN)
@@ -79,7 +83,7 @@ eco-ddr-order-check:
 # HAND-OFF OF THE ECO CHIP
 eco-handoff: $(ECO_FLOW_DIR)/berkane_chip.gds $(ECO_FLOW_DIR)/eco.odb
 	$(MAKE) -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW_DIR)/berkane_chip.gds FLOW_DIR=$(ECO_FLOW_DIR) \
-		HANDOFF_DIR=$(ECO_HANDOFF_DIR) handoff
+		HANDOFF_DIR=$(ECO_HANDOFF_DIR) handoff-chip
 
 eco-handoff-check-bad: $(ECO_FLOW_DIR)/berkane_chip.gds $(ECO_FLOW_DIR)/eco.odb
 	$(MAKE) -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW_DIR)/berkane_chip.gds FLOW_DIR=$(ECO_FLOW_DIR) \

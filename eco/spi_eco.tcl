@@ -174,20 +174,20 @@ foreach {cell d q} [list $ack_stage1 $toggle_seen $ack_stage1_q $ack_stage2 $ack
 }
 
 set held [new_net $spi.held]
-set held_gate [add_cell eco_spi_held sg13g2_xor2_1 $req_toggle]
+set held_gate [add_cell eco_gate_held sg13g2_xor2_1 $req_toggle]
 hook $held_gate A $req_toggle_q
 hook $held_gate B $ack_stage2_q
 hook $held_gate X $held
 
 # DECISION AT THE 16TH EDGE
 set count_low [new_net eco_spi_count_low]
-set count_low_gate [add_cell eco_spi_count_low sg13g2_nand4_1 $read_frame]
+set count_low_gate [add_cell eco_gate_count_low sg13g2_nand4_1 $read_frame]
 foreach pin {A B C D} bit {0 1 2 3} {
   hook $count_low_gate $pin $count($bit)
 }
 hook $count_low_gate Y $count_low
 set decision_edge [new_net eco_spi_decision_edge]
-set decision_gate [add_cell eco_spi_decision_edge sg13g2_nor3_1 $read_frame]
+set decision_gate [add_cell eco_gate_decision_edge sg13g2_nor3_1 $read_frame]
 hook $decision_gate A $count_low
 hook $decision_gate B $count(4)
 hook $decision_gate C $count(5)
@@ -196,7 +196,7 @@ hook $decision_gate Y $decision_edge
 set refused_q [new_net $spi.refused]
 set refused_n [new_net eco_spi_refused_n]
 set refused_next [new_net eco_spi_refused_next]
-set refused_mux [add_cell eco_spi_refused_next sg13g2_mux2_1 $read_frame]
+set refused_mux [add_cell eco_gate_refused_next sg13g2_mux2_1 $read_frame]
 hook $refused_mux A0 $refused_q
 hook $refused_mux A1 $held
 hook $refused_mux S $decision_edge
@@ -231,7 +231,7 @@ if {[llength $clear_loads] != 1 || [llength $request_loads] == 0} {
   error "chip select reaches [llength $clear_loads] clear and [llength $request_loads] request gates"
 }
 set select_blocked [new_net eco_spi_cs_n_blocked]
-set select_gate [add_cell eco_spi_cs_n_blocked sg13g2_or3_1 [[lindex $request_loads 0] getInst]]
+set select_gate [add_cell eco_gate_cs_n_blocked sg13g2_or3_1 [[lindex $request_loads 0] getInst]]
 hook $select_gate A [[lindex $request_loads 0] getNet]
 hook $select_gate B $held
 hook $select_gate C $refused_q
@@ -246,12 +246,12 @@ puts "ECO: frame clear [[[lindex $clear_loads 0] getInst] getName] keeps the pad
 # DECISION ON SPI_MISO
 set busy_next [new_net eco_spi_busy_next]
 set busy_window [new_net eco_spi_busy_window]
-set busy_window_gate [add_cell eco_spi_busy_window sg13g2_nor3_1 $miso_flop]
+set busy_window_gate [add_cell eco_gate_busy_window sg13g2_nor3_1 $miso_flop]
 hook $busy_window_gate A $count(5)
 hook $busy_window_gate B $count(3)
 hook $busy_window_gate C $refused_n
 hook $busy_window_gate Y $busy_window
-set busy_gate [add_cell eco_spi_busy_next sg13g2_and2_1 $miso_flop]
+set busy_gate [add_cell eco_gate_busy_next sg13g2_and2_1 $miso_flop]
 hook $busy_gate A $busy_window
 hook $busy_gate B $count(4)
 hook $busy_gate X $busy_next
@@ -276,7 +276,7 @@ if {[llength $pad_side] != 1} {
   error "shift_out\[31\] has [llength $pad_side] loads besides the scan chain"
 }
 set miso_net [new_net eco_spi_miso]
-set miso_gate [add_cell eco_spi_miso sg13g2_a21o_2 [inst $miso_flop]]
+set miso_gate [add_cell eco_gate_miso sg13g2_a21o_2 [inst $miso_flop]]
 hook $miso_gate A1 $data_q
 hook $miso_gate A2 $refused_n
 hook $miso_gate B1 $busy_q
