@@ -14,7 +14,7 @@ ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
 RELEASE_DB = $(FLOW_DIR)/eco.odb
 SIGNOFF_ECO = signoff run signoff/berkane_eco.toml
 
-.PHONY: eco-src eco-synth eco-layout eco-checks eco-checks-bad eco-ddr-order-check eco-handoff eco-handoff-check-bad function-eco
+.PHONY: eco-src eco-synth eco-layout eco-checks eco-ddr-order-check eco-handoff eco-handoff-check-bad function-eco
 
 # PATCHED SOURCES
 eco-src: $(ECO_DESIGN)
@@ -63,7 +63,7 @@ function-eco: $(ECO_DESIGN)
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The same checks as the release's, on the ECO's database, its sign-off run's current map and
-# the patched RTL and testbench.
+# the patched RTL and testbench. Their bad inputs are run on the release's layout.
 eco_make = $(MAKE) -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW_DIR)/place.odb FLOW_DIR=$(ECO_FLOW_DIR) \
 	CHECK_DIR=$(ECO_CHECK_DIR) LAYOUT_DB=$(ECO_FLOW_DIR)/eco.odb CLOCK_DB=$(ECO_FLOW_DIR)/eco.odb \
 	IR_DIR=$(SIGNOFF_OUT)/berkane_eco/ir CHECK_DEF=$(ECO_FLOW_DIR)/eco.def \
@@ -71,9 +71,6 @@ eco_make = $(MAKE) -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW_DIR)/place.odb FLOW_
 
 eco-checks: $(ECO_DESIGN) $(ECO_FLOW_DIR)/eco.odb
 	$(eco_make) -k checks
-
-eco-checks-bad: $(ECO_DESIGN) $(ECO_FLOW_DIR)/eco.odb
-	$(eco_make) -k checks-bad
 
 # The faults of the ECO's sign-off plant their bug in the copy itself, so this check takes the copy
 # as it stands.
