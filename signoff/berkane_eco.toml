@@ -18,7 +18,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_core.u_spi_slave.u_ack_sync.sync_stage1*", "u_core.u_spi_slave.u_ack_sync.sync_stage2*", "u_core.u_spi_slave.refused*", "u_core.u_spi_slave.busy_out*"]
 reason = "the four registers of the change join existing SCK leaves of the clock tree"
 
-# The change's own estimate: 14 cells, and about 25 nets with new or moved pins.
+# The change's own estimate: 12 cells, 28 nets whose pins change, and as many neighbours again
+# that the router may draw anew beside them.
 [[goal]]
 figure = "cells_added"
 max = 20
@@ -33,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 60
 
 [[mode]]
 name = "func"
