@@ -63,14 +63,17 @@ function-eco: $(ECO_DESIGN)
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The same checks as the release's, on the ECO's database, its sign-off run's current map and
-# the patched RTL and testbench. Their bad inputs are run on the release's layout.
+# the patched RTL and testbench. Their bad inputs are run on the release's layout. The floorplan
+# check is left out, because the sign-off's frozen check holds pads, pins, outline and every
+# placed cell to the release's layout.
+ECO_CHECKS = scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check
 eco_make = $(MAKE) -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW_DIR)/place.odb FLOW_DIR=$(ECO_FLOW_DIR) \
 	CHECK_DIR=$(ECO_CHECK_DIR) LAYOUT_DB=$(ECO_FLOW_DIR)/eco.odb CLOCK_DB=$(ECO_FLOW_DIR)/eco.odb \
 	IR_DIR=$(SIGNOFF_OUT)/berkane_eco/ir CHECK_DEF=$(ECO_FLOW_DIR)/eco.def \
 	CHECK_RTL="$$(ls $(ECO_SRC)/rtl/*.v | sort | tr "\n" " ")" CHECK_BENCH=$(ECO_SRC)/tb/berkane_tb.sv
 
 eco-checks: $(ECO_DESIGN) $(ECO_FLOW_DIR)/eco.odb
-	$(eco_make) -k checks
+	$(eco_make) -k $(ECO_CHECKS)
 
 # The faults of the ECO's sign-off plant their bug in the copy itself, so this check takes the copy
 # as it stands.
