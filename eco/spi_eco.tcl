@@ -108,6 +108,41 @@ proc hook {cell pin net} {
   $iterm connect $net
 }
 
+# The copy of a buffered signal with room for new loads, nearest to an instance. Every net of the
+# buffer tree that carries the signal is a candidate.
+set max_fanout 8                           ;# the cell library's limit
+proc roomy_copy {net new_loads near} {
+  set root $net
+  while {[is_buffer [[driver $root] getInst]]} {
+    set root [pin_net [[[driver $root] getInst] getName] A]
+  }
+  set candidates [list $root]
+  for {set index 0} {$index < [llength $candidates]} {incr index} {
+    foreach iterm [[lindex $candidates $index] getITerms] {
+      if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend candidates [output_net [$iterm getInst]]
+      }
+    }
+  }
+  set anchor [[inst $near] getLocation]
+  set best ""
+  foreach candidate $candidates {
+    if {[llength [$candidate getITerms]] - 1 + $new_loads > $::max_fanout} {
+      continue
+    }
+    set location [[[driver $candidate] getInst] getLocation]
+    set distance [expr {abs([lindex $location 0] - [lindex $anchor 0]) + abs([lindex $location 1] - [lindex $anchor 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no copy of [$root getName] has room for $new_loads loads"
+  }
+  return $best
+}
+
 # The clock leaf of a tree with the most room for new sinks, nearest to an instance. The tree is
 # the one whose leaves clock the given flop, named after the tree's root net.
 proc roomy_leaf {flop new_sinks} {
@@ -150,12 +185,13 @@ set read_frame_q [net $spi.read_frame]
 foreach bit {0 1 2 3 4 5} {
   set count($bit) [net "$spi.bit_count\[$bit\]"]
 }
-set spi_reset [pin_net $req_toggle RESET_B]
-set frame_clear [pin_net $read_frame RESET_B]
-set miso_clear [pin_net $miso_flop RESET_B]
+set spi_reset [roomy_copy [pin_net $req_toggle RESET_B] 2 $req_toggle]
+set frame_clear [roomy_copy [pin_net $read_frame RESET_B] 1 $read_frame]
+set miso_clear [roomy_copy [pin_net $miso_flop RESET_B] 1 $miso_flop]
 set rising_leaf [roomy_leaf $req_toggle 3]
 set falling_leaf [roomy_leaf $miso_flop 1]
 puts "ECO: rising SCK leaf [$rising_leaf getName], falling SCK leaf [$falling_leaf getName]"
+puts "ECO: SPI reset [$spi_reset getName], frame clears [$frame_clear getName] and [$miso_clear getName]"
 
 set before [net_signatures]
 remove_fillers
@@ -352,3 +388,9 @@ report_checks -path_delay max -scenes slow -to [get_ports spi_miso] -format full
   >> $flow_dir/eco_report.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/eco_report.txt
 report_design_area >> $flow_dir/eco_report.txt
+
+# The release has no pin over the fanout limit, so any is the edit's.
+set fanout_violations [sta::max_fanout_violation_count]
+if {$fanout_violations > 0} {
+  error "the edit leaves $fanout_violations pins over the fanout limit"
+}
