@@ -174,7 +174,8 @@ with spi_cs_n low, bits most significant first.
      - 1, address[14:0], 8 dummy cycles, don't care for 32 cycles
      - 0 for 16 cycles, the decision for 8 cycles, then data[31:0]
 
-Every access is decided at its 16th rising SCK edge, the last address bit. The port takes it
+SCK cycles are counted from 0 within a frame, so cycle 15 ends with the 16th rising edge. Every
+access is decided at its 16th rising SCK edge, the last address bit. The port takes it
 when the core has acknowledged every access that the port took before, and ignores it
 otherwise. An ignored access changes nothing. A taken access crosses into the core clock after
 the last address bit of a read or the 48th bit of a write, and takes effect within 5 core cycles
@@ -210,10 +211,10 @@ Accesses while clk_core is stopped
 
 Registers and tables are in the core domain, so an access is carried out only while clk_core
 runs. The port takes the first access after a chip reset, or after the last access that was
-carried out, and holds it unchanged until clk_core runs. It is then carried out within 4
-clk_core edges, or at the sixth rising edge of clk_core after a chip reset, because two edges
-take the core domain out of reset and four more carry the request across. While an access is
-held, every later access is ignored and shows 1 on spi_miso in its cycles 16 to 23. A host
+carried out, and holds it unchanged until clk_core runs. It is then carried out by the fourth
+rising edge of clk_core, or by the sixth after a chip reset, because two edges take the core
+domain out of reset and four more carry the request across. Until the core has acknowledged it,
+every later access is ignored and shows 1 on spi_miso in its cycles 16 to 23. A host
 that configures the chip before it starts clk_core must therefore make one access, start the
 clock, and then make the rest.
 
