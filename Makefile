@@ -38,19 +38,21 @@ early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early
 
 # The whole sign-off of both levels: release 1.0's layout from a clean checkout to GDS, the ECO of
-# release 1.1 on that routed database, the sign-off command on each level side by side, then the
-# project's own checks on each layout, whose pad check reads its level's current map. Every check
-# runs even where an earlier one fails; the target fails if any did. With --record each run
-# renews its own level's rows of runs/signoff.csv when it ends.
-SIGNOFF_LEVELS = berkane berkane_eco
-signoff_level = $(if $(filter berkane,$(1)),$(SIGNOFF),$(SIGNOFF_ECO)) -j 8 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
+# release 1.1 on that routed database, the sign-off command on each level, then the project's own
+# checks on each layout, whose pad check reads its level's current map. Every check runs even
+# where an earlier one fails; the target fails if any did. The two levels' runs go one after the
+# other, release 1.1's first, because a run holds about 27 GB while its DRC starts. With --record
+# each run renews its own level's rows of runs/signoff.csv.
+SIGNOFF_LEVELS = berkane_eco berkane
+signoff_level = $(if $(filter berkane,$(1)),$(SIGNOFF),$(SIGNOFF_ECO)) -j 12 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
 	> $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).exit
 
 signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png $(SYNTH_NETLIST) $(ECO_NETLIST) eco-layout
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_LEVELS:%=$(SIGNOFF_OUT)/%.exit)
-	($(call signoff_level,berkane)) & ($(call signoff_level,berkane_eco)) & wait
-	for level in $(SIGNOFF_LEVELS); do grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$$level.log; done
+	for level in $(SIGNOFF_LEVELS); do \
+		if [ $$level = berkane ]; then $(call signoff_level,berkane); else $(call signoff_level,berkane_eco); fi; \
+		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$$level.log; done
 	$(MAKE) -k checks checks-bad; echo $$? > $(SIGNOFF_OUT)/checks.exit
 	$(MAKE) -k eco-checks; echo $$? > $(SIGNOFF_OUT)/eco_checks.exit
 	for result in $(SIGNOFF_LEVELS) checks eco_checks; do [ "$$(cat $(SIGNOFF_OUT)/$$result.exit)" = 0 ] || exit 1; done
