@@ -6,7 +6,8 @@ plan, each looking for one kind of fault (ordinary operation, limits and errors,
 A second reading of the plan, again from the requirements and the plan alone, added
 findings 10 to 12. Findings 13 to 15 come from the three mutants that survived the testbench in
 run signoff-4. Findings 16 to 29 come from a review of release 1.1's SPI held-access change,
-made before its RTL from the interface specification and the change's plan alone. Every row gives the failing case, its severity, the fix that the design
+made before its RTL from the interface specification and the change's plan alone, and finding
+30 from a mutant that survived the testbench at release 1.1's level. Every row gives the failing case, its severity, the fix that the design
 carries or the reason for none, and the test or run of this project that covers it.
 
 .. list-table::
@@ -284,3 +285,16 @@ carries or the reason for none, and the test or run of this project that covers 
      - minor
      - The specification says that below 6 MHz an access can be ignored and must be repeated.
      - Not tested: every run of the testbench has clk_core at 115 MHz or stopped.
+   * - 30
+     - The byte clock inverted at the functional input of its clock mux
+       (u_core.u_clock_mux_byte.u_cell, pin A0), as the mutants check draws it at release
+       1.1's level. The whole byte domain then runs on the falling edge of BYTE_CLK.
+     - none at the pins
+     - None needed.
+     - No run can show it, and the mutant stays a survivor. The D-PHY sets its outputs a short
+       delay after the rising edge of BYTE_CLK and holds them for the cycle, so a receiver on
+       the falling edge takes the same bytes in the same order half a cycle earlier. Every
+       other input of the byte domain comes through a synchronizer or is static while the
+       receiver is enabled, and the input FIFO hands the words to the core domain through
+       Gray pointers, so the core sees the same words with a latency that moves by half a
+       byte clock, which no pin defines. Release 1.0's draw did not hold this mutant.

@@ -101,3 +101,32 @@ The twelve runs take 25.3 s of simulation together, of which test=cold_start tak
 Not run: gate-level simulation of the new run and the new check, which needs the synthesized
 and routed netlists, and the rest of the sign-off. The second access with clk_core stopped is
 not tested, because the specification does not allow it.
+
+Release 1.1
+-----------
+
+At release 1.1's level (``berkane_eco``) the mutants check draws its mutants from the patched
+RTL, so the draw is not the release's. Run function-eco1 (``signoff run
+signoff/berkane_eco.toml --only lock,design,bench,coverage,mutants`` on 12 jobs, commit
+``881e5a3``) caught 28 of 30 with one more proved equivalent, and 19 of 20 in control logic.
+Three survive::
+
+   16,all,survived,,rtl/clock_gate.v:10: u_core.g_lane[0].u_lane.g_gate[1].u_gate.clk inverted
+      at pin CLK of u_core.u_lane_channel.u_gate_center.u_cell
+   23,all,survived,,rtl/clock_mux.v:11: u_core.u_clock_mux_byte.clk_func inverted at pin A0 of
+      u_core.u_clock_mux_byte.u_cell
+   104,control,survived,,rtl/video_out.v:60: '!frame_done' stuck at 1, in the logic of
+      u_core.u_video_out.line_start
+
+Survivors 16 and 104 are release 1.0's two (findings 14 and 15). Survivor 23 is new to the draw,
+not to the design: it inverts the byte clock, so the whole receiver runs on the falling edge of
+BYTE_CLK and takes the same bytes half a cycle earlier, which no pin shows (finding 30). Run
+so-eco1, the patched RTL with release 1.0's testbench, left the same three. The figure for all
+modules is therefore 28 of 30 against release 1.0's 29 of 30, which falls short of release 1.0's
+figure although no mutant that the release's testbench caught survives the new one. The draw
+holds no mutant in the lines that the patch adds. The SPI and register-file mutants that it does
+hold (the request toggle without its reset, a frame address bit stuck at 1, the write enable
+stuck at 0, the CONTROL address decode stuck at 0) are caught by test=cold_start.
+
+Coverage of the patched RTL is 99.42% of lines (1024 of 1030) and 98.76% of branches (478 of
+484), against release 1.0's 99.41% and 98.75%.

@@ -32,3 +32,8 @@ ci-4,07e7d0a,ci,2,,,,,,,,,clean-clone make ci passed in 478 s with an empty HOME
 ci-5,e5ee7f4,ci,2,,,,,,,,,clean-clone make ci passed in 470 s with an empty HOME, beside the release run
 release-1.0,f2b2e6a,signoff,2,60101,1357576,-0.225,,-0.169,0,17,62.7,clean clone; make signoff 6556 s then make handoff 25 s; SIGNOFF OPEN with 27 checks passing; core setup +1.013 ns slow; LVS clean; DRC only 17 density windows over the PHY; IR 1.19% VDD 1.11% VSS; 108.3 mW; mutants 29 of 30; own checks and hand-off read-backs pass
 ci-6,5f393e7,ci,2,,,,,,,,,clean-clone make ci passed in 391 s with an empty HOME on the release documents
+retry16-1.0,9431016,signoff,2,,,,,,,,,routing and drc of the release-1.0 layout under sign-off 1.6d: top_layer still fails the 44 pad nets on their bond pads (tool: row kept); stopped in DRC to free memory for release-1.1
+eco-1,28f6c0e,eco,2,60309,,-0.215,,-0.159,0,0,,trial of the SPI held-access netlist edit on the release's routed database: 13 cells added and 30 nets touched; SDC read before the edit left the new crossing without its exception
+eco-2,ba6e2c1,eco,2,60309,,-0.215,,-0.159,0,0,63,12 cells added (one OR3 for the block; the design review's finding 16) and 28 nets touched; router 0 violations; flow's own timing as the release's
+logic-eco1,ba6e2c1,signoff,2,60309,,,,,,,,ECO level: size structure crossings equiv frozen rtl pass (120 of 36926 rtl points by random runs); goals failed nets_rerouted 43 over the first estimate of 40
+so-eco1,25914ce,signoff,2,60309,,-0.225,,-0.169,,,,ECO level full run stopped in DRC to free memory; 23 checks passed; electrical failed: the SPI reset buffer at fanout 10 (limit 8) after the two acknowledge flops joined it; slack and routing as the release's pending rows; mutants 3 of 3 items; power ir lvs pass
