@@ -16,7 +16,7 @@ a bus bit), and a supply pad is ``u_pad_<supply>_<edge><n>``, numbered from the 
 (``u_pad_vdd_north0``). The bond pad centres are in die coordinates, with the origin at the
 southwest corner of the die.
 
-The table is the pad list of the release-1.0 layout. ``handoff/pad_list.tcl`` wrote it from the
+The table is the pad list of the release-1.0 layout, which release 1.1 keeps pad for pad. ``handoff/pad_list.tcl`` wrote it from the
 routed database as ``build/handoff/pads.csv`` (``make handoff``), and ``handoff/pad_table.py``
 turned the CSV into this table. The floorplan check holds every pad to this edge, place and cell,
 and fails on a layout with two pads swapped.
@@ -184,7 +184,9 @@ what the logic needs and the supply order itself is open.
 #. Start clk_core and clk_host, and release rst_n once both run. vid_clk runs from then on, and
    vid_lval and vid_fval stay low until the first frame.
 #. Over SPI, write CONTROL.settle while CONTROL.phy_enable is 0, then set phy_enable, then set
-   CONTROL.enable. A frame start is taken only after enable is set (BERKANE-NLM interface,
+   CONTROL.enable. With release 1.1 one access may be made before clk_core starts, and it is
+   carried out once the clock runs; every further access before that is ignored and shows 1 on
+   spi_miso in its cycles 16 to 23 (BERKANE-NLM interface, Accesses while clk_core is stopped). A frame start is taken only after enable is set (BERKANE-NLM interface,
    Registers).
 
 SPI
@@ -201,6 +203,8 @@ spi_sck period                                         50 ns or more
 spi_mosi and spi_cs_n setup before the rising edge     10 ns
 spi_mosi and spi_cs_n hold after the rising edge       5 ns
 spi_cs_n fall before the first rising edge, SCK low    10 ns or more
+spi_cs_n high between frames                           50 ns or more
+spi_cs_n high when rst_n is released                   required
 spi_miso valid after the falling edge                  15 ns
 load on spi_miso                                       10 pF
 =====================================================  ==============
@@ -209,17 +213,20 @@ The spi_cs_n row matters because the falling-edge SPI flops are released from th
 chip select, and their timing exception rests on that order (BERKANE-NLM plan, Timing
 exceptions).
 
-On the hand-off views of the release-1.0 layout, the timing read-back of ``make handoff``
-finds these margins at the pins:
+In release 1.1 spi_miso also carries each access's decision in its cycles 16 to 23, which a
+rising-edge register gates and a falling-edge one drives. The gate cuts the margins of
+spi_miso, hold most, since the decision register changes on the rising edge that the host
+samples on. On the hand-off views the timing read-back of ``make handoff`` finds these margins
+at the pins (release 1.0's in parentheses):
 
-=====================================  ========  ========  ========
-slack (ns)                             slow      typical   fast
-=====================================  ========  ========  ========
-spi_mosi, spi_cs_n setup               7.185     7.689     7.979
-spi_mosi, spi_cs_n hold                5.427     5.245     5.145
-spi_miso setup                         5.231     8.423     10.071
-spi_miso hold                          31.940    29.061    27.644
-=====================================  ========  ========  ========
+=====================================  ===============  ===============  ===============
+slack (ns)                             slow             typical          fast
+=====================================  ===============  ===============  ===============
+spi_mosi, spi_cs_n setup               7.040 (7.185)    7.597 (7.689)    7.919 (7.979)
+spi_mosi, spi_cs_n hold                5.422 (5.427)    5.243 (5.245)    5.143 (5.145)
+spi_miso setup                         5.092 (5.231)    8.335 (8.423)    10.012 (10.071)
+spi_miso hold                          6.144 (31.940)   3.559 (29.061)   2.309 (27.644)
+=====================================  ===============  ===============  ===============
 
 Video output window
 -------------------
@@ -418,8 +425,9 @@ Hand-off views
 
 The flow runs from synthesis to the routed chip with its fill, merged into one GDS with the pad
 ring, the bond pads, the SRAMs and the seal ring (``make gds``). ``make handoff`` writes the
-chip's views into ``build/handoff`` from the routed database of the same build, with the scripts
-in ``handoff/``. Nothing built is committed.
+views of release 1.1's chip into ``build/eco/handoff`` from the ECO's routed database of the same
+build, with the scripts in ``handoff/``, and ``make handoff-chip`` those of release 1.0 into
+``build/handoff``. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
@@ -476,9 +484,10 @@ Notes on the views:
   corner's libraries. It states its units (ns, pF), and the timer warns where a reader's
   libraries use others.
 
-In the release run (release-1.0), ``make handoff`` took 25 s at THREADS=8 and
+In the release run of release 1.0 (release-1.0), ``make handoff`` took 25 s at THREADS=8 and
 ``make handoff-check-bad`` 18 s. The read-back gives these figures for mode func, beside those of
-the sign-off:
+the sign-off. Release 1.1's views (ECO layout of run release-1.1) read back the same worst setup
+and the same model figures, with worst hold -0.169, +0.045 and +0.073 ns:
 
 =====================================  ==========  ==========  ==========
 read-back                              slow        typical     fast
@@ -492,7 +501,8 @@ model, clk_core minimum period (ns)    7.790       4.719       3.170
 =====================================  ==========  ==========  ==========
 
 The instance count of the GDS and of the netlist with physical cells is 247,656, the routed
-layout's, and 73,831 without the physical cells. 129 drivers have no parasitics, every one of
+layout's, and 73,831 without the physical cells (release 1.1: 247,645 and 73,843, 12 cells
+added and 23 fill cells fewer). 129 drivers have no parasitics, every one of
 them an unused output with no load (128 SRAM data outputs and the D-PHY's CLK_ACTIVE).
 
 The D-PHY stays a black box in every view we produce. The analog team's GDS is merged at the

@@ -1,0 +1,98 @@
+Release 1.1: the SPI held-access ECO
+====================================
+
+Release 1.1 changes only the SPI port. With clk_core stopped, release 1.0 let a second access
+cancel the first (design review, finding 13). Release 1.1 holds one access until the core
+acknowledges it, ignores every later access while one is held, and shows the decision on
+spi_miso in cycles 16 to 23 of every frame (BERKANE-NLM interface, Accesses while clk_core is
+stopped). The change was reviewed from the specification and its plan before any RTL
+(findings 16 to 29), and it is made as an ECO on the routed database of release 1.0.
+
+The release run, release-1.1, is a clean clone of commit ``{commit}`` with an empty build folder:
+``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` then ``make handoff THREADS=8``.
+``make signoff`` built release 1.0's layout, whose routed DEF is bit for bit release-1.0's (MD5
+``2d5dc2dffe6bacf4ffbb187ea62c5a16`` in both), then the ECO, then signed off both levels, then
+ran the own checks. It took {signoff_minutes} minutes ({signoff_seconds} s), and ``make handoff``
+{handoff_seconds} s.
+
+The ECO
+-------
+
+``eco/spi_held_access.patch`` changes spi_slave, reg_file and berkane_core, and extends the
+testbench's run test=cold_start. ``make eco-src`` applies it to a copy of ``rtl/`` and ``tb/``
+in ``build/eco/src``, and ``make eco-synth`` synthesizes the copy for the equivalence check.
+``eco/spi_eco.tcl`` edits the netlist of release 1.0's routed database, places the new cells
+next to the SPI logic with every other cell locked, removes the wires of the nets whose pins
+changed, and routes them again. The GDS merge, seal ring and fill are those of the release,
+run on the ECO's folder.
+
+====================================================  ===============================================
+edit                                                  cells
+====================================================  ===============================================
+acknowledge synchronizer (u_ack_sync, two flops)      2 sg13g2_dfrbpq_1 on SCK leaf clknet_leaf_0
+held = req_toggle XOR acknowledge                     sg13g2_xor2_1
+decision at the 16th edge (refused)                   sg13g2_nand4_1, sg13g2_nor3_1, sg13g2_mux2_1,
+                                                      sg13g2_dfrbp_1
+block of the request registers' enable                sg13g2_or3_1 on the two chip select gates
+                                                      of the enable logic; the frame clear's gate
+                                                      keeps the pad's chip select
+decision on spi_miso (busy_out)                       sg13g2_nor3_1, sg13g2_and2_1, sg13g2_dfrbpq_1
+                                                      on falling-SCK leaf clknet_leaf_6
+spi_miso gate                                         sg13g2_a21o_2 ahead of the pad's buffer
+====================================================  ===============================================
+
+The new flops take their resets from copies of the SPI reset and frame clear that stay within
+the library's fanout of 8. Run so-eco1 found the first edit's SPI reset buffer at a fanout of 10,
+and the edit now picks the nearest copy with room and stops if any pin is over the limit.
+
+The change cannot be metal-only, because the release 1.0 layout has no spare cells: its free
+sites hold filler. A later metal-only ECO needs spare flops and gates (a few of each of
+dfrbp, nand, nor, mux and a21o) placed and tied off with the base layout, at a spread that
+reaches every unit, and the frozen check's base_layers then holds the cell layers.
+
+The four new registers join no scan chain. Adding them would restitch a chain of the routed
+layout and move its scan_out. They are ack_stage1 and ack_stage2 of u_ack_sync, refused and
+busy_out, and a scan test sees them as unknown (design review, finding 21). The own scan shift
+check passes on the ECO layout with the release's four chains.
+
+Results
+-------
+
+{results}
+
+Tests
+-----
+
+On release 1.0's RTL the extended test=cold_start fails at its first new check::
+
+   BENCH FAIL spi_miso is 0 in decision cycle 16 of a write to 0x0004, expected 1 for an
+   ignored access (at 45.735 us)
+
+On the patched RTL all twelve runs pass, and the sign-off's gate-level check passes them on the
+synthesized and the final netlist. The equivalence check proves the final netlist against the
+synthesis of the patched RTL, and the RTL check matches it to the patched RTL, 120 of 36,926
+compare points (lane multiplier products) resting on 20,000 random cycles.
+
+A probe of the new logic (one change at a time in the patched copy, then the bench) gave:
+
+========================================================  ======================================
+change                                                    bench
+========================================================  ======================================
+held stuck at 0                                           fails, test=cold_start
+refused never set                                         fails, test=cold_start
+busy_out stuck at 0                                       fails, test=cold_start
+write decision without refused                            fails, test=cold_start
+acknowledge through one flop, not two                     passes: a latency of one SCK edge,
+                                                          which the crossings check's two-flop
+                                                          structure holds instead
+ignored read's data not masked                            {miso_probe}
+========================================================  ======================================
+
+Not checked
+-----------
+
+* Scan test of the four new registers (finding 21).
+* The outcome of an acknowledge between a frame's 14th and 16th edges, and clk_core between
+  6 and 12 MHz, which the specification leaves open or the bench does not run.
+* The mutants check's draw at this level holds no mutant in the patch's new lines, and its
+  figure is 28 of 30 against release 1.0's 29 of 30 (mutant record, Release 1.1).
