@@ -124,7 +124,7 @@ diff -ru a/rtl/spi_slave.v b/rtl/spi_slave.v
  
  endmodule
 diff --git a/tb/berkane_tb.sv b/tb/berkane_tb.sv
-index 98fa6f2..a3616b5 100644
+index 98fa6f2..b6e3281 100644
 --- a/tb/berkane_tb.sv
 +++ b/tb/berkane_tb.sv
 @@ -488,8 +488,31 @@ module berkane_tb;
@@ -225,7 +225,7 @@ index 98fa6f2..a3616b5 100644
    endtask
  
    task automatic check_register(input int address, input bit [31:0] expected, input string what);
-@@ -1370,6 +1403,176 @@ module berkane_tb;
+@@ -1370,6 +1403,187 @@ module berkane_tb;
      check_register(REG_FRAME_COUNT, rows >= HEIGHT ? 32'd1 : 32'd0, "FRAME_COUNT");
    endtask
  
@@ -397,12 +397,23 @@ index 98fa6f2..a3616b5 100644
 +    check_register(REG_FILTER, 32'h0000_7D0B, "FILTER held until clk_core started after a decision");
 +    check_register(REG_IRQ_ENABLE, 32'h0000_0444, "IRQ_ENABLE written as clk_core started after its decision");
 +    $display("held access: a write decided before clk_core started stays ignored");
++
++    // ignored read after a read of ID
++    // The read data register still holds ID when the ignored read runs, so data that leaks
++    // past the decision shows up as a nonzero result.
++    check_register(REG_ID, CHIP_ID, "ID ahead of an ignored read");
++    stop_core_clock();
++    spi_write(REG_FILTER, 32'h0000_6E05);
++    spi_read(REG_ID, value, 1'b1);
++    start_core_clock(HELD_EDGES);
++    check_register(REG_FILTER, 32'h0000_6E05, "FILTER held ahead of an ignored read of ID");
++    $display("held access: a read ignored after a read of ID returns 0");
 +  endtask
 +
    // A host may hold clk_core until after rst_n rises and make its first access before it starts
    // the clock. The request crossing toggles once per access and each pass makes five accesses,
    // so one of the two resets comes after an odd count of accesses since power-up.
-@@ -1398,6 +1601,7 @@ module berkane_tb;
+@@ -1398,6 +1612,7 @@ module berkane_tb;
        check_register(REG_IRQ_ENABLE, 32'h0000_05A5, $sformatf("IRQ_ENABLE, pass %0d", pass));
      end
      check_register(REG_ID, CHIP_ID, "ID after the cold starts");
