@@ -8,7 +8,7 @@ spi_miso in cycles 16 to 23 of every frame (BERKANE-NLM interface, Accesses whil
 stopped). The change was reviewed from the specification and its plan before any RTL
 (findings 16 to 29), and it is made as an ECO on the routed database of release 1.0.
 
-The release run, release-1.1, is a clean clone of commit ``{commit}`` with an empty build folder:
+The release run, release-1.1, is a clean clone of commit ``91a9bc8`` with an empty build folder:
 ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` then ``make handoff THREADS=8``.
 ``make signoff`` built release 1.0's layout, whose routed DEF is bit for bit release-1.0's (MD5
 ``2d5dc2dffe6bacf4ffbb187ea62c5a16`` in both), then the ECO, then signed off both levels, then
@@ -58,7 +58,78 @@ check passes on the ECO layout with the release's four chains.
 Results
 -------
 
-{results}
+Both levels end SIGNOFF OPEN with 28 checks passed (a run with ``--record``, under which the
+record check is not applicable), and the open checks of each are the video window (slack), the
+pad nets on their bond pads (routing, a ``tool:`` row) and the density windows over the D-PHY
+(drc, ``tool:`` rows). The ECO level's frozen check finds no change to ports, pins, pin order,
+outline, placement or clock tree beyond its four listed registers, and its goals pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.0
+     - release-1.1, ECO
+   * - cells added, removed, moved, resized
+     - -
+     - 12, 0, 0, 0
+   * - nets rerouted
+     - -
+     - 43
+   * - synthesized cells (logic)
+     - 60,101 (55,876)
+     - 60,309 (56,085)
+   * - registers
+     - 11,147
+     - 11,151
+   * - setup, func slow / typical / fast (ns)
+     - +1.013 / 3.429 / 4.967
+     - +1.013 / 3.430 / 4.967
+   * - setup, shift slow / typical / fast (ns)
+     - +1.885 / 4.225 / 5.531
+     - +1.885 / 4.225 / 5.531
+   * - hold, func slow / typical / fast (ns)
+     - +0.412 / 0.236 / 0.114
+     - +0.244 / 0.137 / 0.074
+   * - hold, shift slow / typical / fast (ns)
+     - +0.392 / 0.221 / 0.114
+     - +0.244 / 0.137 / 0.074
+   * - video setup slow / typical / fast (ns)
+     - -0.225 / -0.197 / -0.137
+     - the same
+   * - video hold slow / typical / fast (ns)
+     - -0.169 / +0.043 / +0.200
+     - the same
+   * - clock skew (ns)
+     - 0.762
+     - 1.006
+   * - DRC
+     - 17 density windows
+     - the same 17
+   * - router violations
+     - 0
+     - 0
+   * - LVS
+     - clean
+     - clean
+   * - IR drop VDD / VSS
+     - 1.19% / 1.11%
+     - 1.19% / 1.11%
+   * - power on test=workload
+     - 108.26 mW
+     - 108.26 mW
+   * - coverage lines / branches
+     - 99.41% / 98.75%
+     - 99.42% / 98.76%
+   * - mutants all / control
+     - 29 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+
+The hold figures moved by the acknowledge synchronizer, whose two flops sit on one SCK leaf with
+Q wired to D, so its hold margin is the clock-to-output against the hold time. The clock skew
+figure rose because the three rising-edge flops joined leaf clknet_leaf_0, which before held one
+sink. Both pass. Every other path is release 1.0's, and the video window misses by the same
+amounts.
 
 Tests
 -----
@@ -69,7 +140,22 @@ On release 1.0's RTL the extended test=cold_start fails at its first new check::
    ignored access (at 45.735 us)
 
 On the patched RTL all twelve runs pass, and the sign-off's gate-level check passes them on the
-synthesized and the final netlist. The equivalence check proves the final netlist against the
+synthesized and the final netlist.
+
+The probe below found that no ignored read of the bench followed a taken read of a nonzero
+value, so a port that left the data unmasked passed. Commit ``89c4b22``, after the release run's
+commit, adds that case to test=cold_start::
+
+   BENCH FAIL an ignored read of 0x0000 returns 0x424e4c4d, expected 0 (at 204.281 us)
+
+It changes only the testbench hunk of the patch, not the RTL, the netlists or the layout. Run
+function-eco2 (commit ``d3f51d0``, ``signoff run signoff/berkane_eco.toml --only
+lock,design,bench,coverage,mutants,gatesim,faults`` on 8 jobs in the working build, whose ECO
+layout equals release-1.1's, MD5 ``d38e745a7365ccafa65af3b8225f9520`` of the DEF) judged the new
+testbench: 7 checks passed, the twelve bench runs (cold_start 207 us of
+simulated time), coverage 99.42% of lines and 98.76% of branches, mutants 28 of 30 and 19 of 20
+with the same three survivors, gate-level runs from three random starts and from all ones on
+both netlists (24 of 24), and the seven planted faults. The equivalence check proves the final netlist against the
 synthesis of the patched RTL, and the RTL check matches it to the patched RTL, 120 of 36,926
 compare points (lane multiplier products) resting on 20,000 random cycles.
 
@@ -85,7 +171,10 @@ write decision without refused                            fails, test=cold_start
 acknowledge through one flop, not two                     passes: a latency of one SCK edge,
                                                           which the crossings check's two-flop
                                                           structure holds instead
-ignored read's data not masked                            {miso_probe}
+ignored read's data not masked                            passed release-1.1's bench; fails the
+                                                          bench since commit ``89c4b22``, whose
+                                                          cold_start reads ID before an ignored
+                                                          read
 ========================================================  ======================================
 
 Not checked

@@ -37,3 +37,6 @@ eco-1,28f6c0e,eco,2,60309,,-0.215,,-0.159,0,0,,trial of the SPI held-access netl
 eco-2,ba6e2c1,eco,2,60309,,-0.215,,-0.159,0,0,63,12 cells added (one OR3 for the block; the design review's finding 16) and 28 nets touched; router 0 violations; flow's own timing as the release's
 logic-eco1,ba6e2c1,signoff,2,60309,,,,,,,,ECO level: size structure crossings equiv frozen rtl pass (120 of 36926 rtl points by random runs); goals failed nets_rerouted 43 over the first estimate of 40
 so-eco1,25914ce,signoff,2,60309,,-0.225,,-0.169,,,,ECO level full run stopped in DRC to free memory; 23 checks passed; electrical failed: the SPI reset buffer at fanout 10 (limit 8) after the two acknowledge flops joined it; slack and routing as the release's pending rows; mutants 3 of 3 items; power ir lvs pass
+function-eco1,881e5a3,signoff,2,,,,,,,,,ECO level lock design bench coverage mutants on the extended test=cold_start: 12 of 12 runs; mutants 28 of 30 (new phase-only survivor: byte clock inverted at its mux) and 19 of 20; coverage 99.42% lines 98.76% branches
+probe-eco1,95aee79,probe,2,,,,,,,,,one change at a time in the new SPI logic then the bench: held stuck 0 refused never set busy_out stuck 0 and write decision without refused fail test=cold_start; one-flop acknowledge and unmasked ignored read data pass
+function-eco2,d3f51d0,signoff,2,,,,,,,,,ECO level function checks on the bench with an ignored read after a taken read of ID: bench 12 of 12 coverage mutants 28 of 30 and 19 of 20 gatesim 24 of 24 faults 7 of 7

@@ -5,13 +5,33 @@ at 115 MHz. It takes CSI-2 RAW12 lines from a 320 x 240 sensor over a two-lane D
 every tap with 3 x 3 patches over a 5 x 5 search window, and sends the filtered 12-bit taps to
 the host on a DDR port with a forwarded clock. Twelve 512 x 64 SRAMs hold eight line buffers and
 four column-sum stores, and the D-PHY receiver is a black box in the southwest corner of an
-L-shaped core inside a 68-pad ring. The chip is signed off flat as the level `berkane`.
+L-shaped core inside a 68-pad ring. The chip is signed off flat: release 1.0 as the level
+`berkane`, and release 1.1, an ECO on release 1.0's routed database, as the level `berkane_eco`.
 
-<img src="runs/chip.png" width="400" alt="routed chip of release 1.0">
+<img src="runs/chip.png" width="400" alt="routed chip of release 1.1">
 
-*The routed chip of release 1.0 (run release-1.0): the D-PHY in the southwest corner, four rows
+*The routed chip of release 1.1 (run release-1.1): the D-PHY in the southwest corner, four rows
 of three SRAM strips (rows 2 and 3 back to back), channel 2 full of the filter's lanes, and the
-southeast region mostly filler.*
+southeast region mostly filler. The ECO's 12 cells sit beside the SPI logic, too few to see.*
+
+## Release 1.1
+
+Release 1.1 is commit `{release_commit}`. **The chip is not signed off.** It changes only the SPI
+port: with clk_core stopped, release 1.0 let a second SPI access cancel the first, so a host
+that configured the chip before starting the clock lost its writes without notice. Release 1.1
+holds one access until the core acknowledges it, ignores every later one while it is held, and
+shows that decision on spi_miso in cycles 16 to 23 of every frame. With clk_core running every
+access behaves as in release 1.0 (interface specification, Accesses while clk_core is stopped;
+design review, findings 13 and 16 to 30). The change is made as an ECO on release 1.0's routed
+database: a patch to a copy of the RTL and testbench in [eco/](eco/), 12 cells added next to the
+SPI logic, no cell moved, and 43 nets routed again. The frozen check holds ports, pins, outline,
+placement and the clock tree to release 1.0.
+
+The release run, release-1.1, is a clean clone of commit `91a9bc8` with an empty build
+folder, `make signoff THREADS=8 SIGNOFF_OPTIONS=--record` then `make handoff`. It rebuilt release
+1.0's routed database bit for bit, built the ECO, and signed off both levels. Both end **SIGNOFF
+OPEN** with the same open items as release 1.0, every one on the pending list: the video output
+window, and two `tool:` rows. The run is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## Release 1.0
 
@@ -31,50 +51,60 @@ how its figures compare with this page are in [runs/release_1_0.rst](runs/releas
 
 ## Targets and results
 
-All figures are at LANES 2, from the run named, recorded under [runs/](runs/).
+All figures are at LANES 2, from release 1.1's level in run release-1.1 unless another run is
+named, recorded under [runs/](runs/). Release 1.0's figures are in
+[runs/release_1_0.rst](runs/release_1_0.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | release-1.0 |
-| hold, every mode and corner | >= 0 | +0.114 ns worst, except the video pins | release-1.0 |
-| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225, -0.197, -0.137 ns (slow, typical, fast), hold -0.169 ns (slow) | release-1.0 |
-| pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | release-1.0 bench, test=workload |
-| lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | release-1.0 |
-| cells | about 31,000 planned, at most 62,000 | 60,101 (55,876 logic) | release-1.0 |
-| starting utilization over the L | 52% | 52.1% (2.877 of 5.524 mm2) | own floorplan check, release-1.0 layout |
-| byte-clock insertion delay | <= 2.7 ns | 1.16 to 1.29 ns | own check, release-1.0 layout |
-| static IR drop per rail | <= 3% | VDD 1.19% (14.3 mV), VSS 1.11% (13.3 mV) | release-1.0 |
-| supply pad current | within DC EM limit | 24.6 mA worst, limit 1,040 mA | own check on the release-1.0 current map |
-| power on the workload | | 108.3 mW | release-1.0 |
-| LVS | clean | clean | release-1.0 |
-| DRC | clean | 17 density windows over the D-PHY black box (AFil.g2 7, M1Fil.h to M5Fil.h 2 each), nothing else | release-1.0 |
-| signal wiring above Metal5 | none | none (own top-layer check) | release-1.0 layout |
-| coverage | 90% lines and branches | 99.4% lines, 98.7% branches | release-1.0 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, none in colsum_store | release-1.0 |
+| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | release-1.1 |
+| hold, every mode and corner | >= 0 | +0.074 ns worst (the new SPI acknowledge synchronizer, fast corner), except the video pins | release-1.1 |
+| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225, -0.197, -0.137 ns (slow, typical, fast), hold -0.169 ns (slow) | release-1.1 |
+| pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | release-1.1 bench, test=workload |
+| lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | release-1.1 |
+| cells | about 31,000 planned, at most 62,000 | 60,309 (56,085 logic) | release-1.1 |
+| ECO: cells added, removed, moved; nets rerouted | at most 20, 0, 0; at most 60 | 12, 0, 0; 43 | release-1.1 |
+| starting utilization over the L | 52% | 52.1% (2.877 of 5.524 mm2) | own floorplan check, release-1.0 layout; the frozen check holds release 1.1 to it |
+| byte-clock insertion delay | <= 2.7 ns | 1.16 to 1.29 ns | own check, release-1.1 layout |
+| static IR drop per rail | <= 3% | VDD 1.19% (14.3 mV), VSS 1.11% (13.3 mV) | release-1.1 |
+| supply pad current | within DC EM limit | {pad_em} | own check on the release-1.1 current map |
+| power on the workload | | 108.3 mW | release-1.1 |
+| LVS | clean | clean | release-1.1 |
+| DRC | clean | 17 density windows over the D-PHY black box (AFil.g2 7, M1Fil.h to M5Fil.h 2 each), nothing else | release-1.1 |
+| signal wiring above Metal5 | none | none (own top-layer check) | release-1.1 layout |
+| coverage | 90% lines and branches | 99.4% lines, 98.8% branches | release-1.1 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, none in colsum_store | release-1.1 |
 
 ## Closed
 
 - The specification and interface ([doc/](doc/)), the bit-exact reference model
   ([model/](model/)) with its generated cases ([tests/cases/](tests/cases/)), the RTL at full size
   ([rtl/](rtl/)), and the self-checking testbench ([tb/](tb/)), whose twelve runs pass at RTL and
-  at gate level.
+  at gate level. Release 1.1's RTL and testbench are release 1.0's with the patch in
+  [eco/](eco/), which `make eco-src` applies to a copy.
 - The constraints of modes `func` and `shift` ([constraints/](constraints/)), synthesis, and the
   layout flow from floorplan to the merged chip GDS with seal ring and fill ([flow/](flow/)),
   with the project's own bond pad ([views/bondpad/](views/bondpad/)).
+- Release 1.1's ECO: the netlist edit and incremental routing on release 1.0's routed database
+  ([eco/spi_eco.tcl](eco/spi_eco.tcl)), its own sign-off level with a frozen table and goals
+  ([signoff/berkane_eco.toml](signoff/berkane_eco.toml)), and the extended run test=cold_start,
+  which fails on release 1.0's RTL and passes on release 1.1's.
 - The hand-off views of [doc/integration.rst](doc/integration.rst): chip GDS, LEF abstract,
   Liberty models at three corners, netlists with and without physical cells, SPEF at three
-  corners, the SDC of both modes and the pad list. `make handoff` writes them from the routed
-  database and reads each back with the tool that takes it.
-- In release-1.0 every sign-off check passes except the three classes below. Gate-level
-  simulation, equivalence, crossings, LVS, IR drop, power, antenna and the planted faults are
-  among those that pass.
-- The project's own checks pass on the release layout, and each fails on its bad input: scan
-  shift through all four chains, the four-state reset run, the DDR order check, the byte-clock
-  insertion delay, the floorplan and pad list, the supply pads' current, and the top-layer check.
+  corners, the SDC of both modes and the pad list. `make handoff` writes release 1.1's from the
+  ECO's routed database and reads each back with the tool that takes it.
+- In release-1.1 every sign-off check of both levels passes except the three classes below.
+  Gate-level simulation, equivalence, the RTL match, crossings, the frozen check, LVS, IR drop,
+  power, antenna and the planted faults are among those that pass.
+- The project's own checks pass on both layouts, and each fails on its bad input on release
+  1.0's: scan shift through all four chains, the four-state reset run, the DDR order check, the
+  byte-clock insertion delay, the floorplan and pad list (release 1.0's layout), the supply pads'
+  current, and the top-layer check.
 
 ## Open
 
-Each item stands in [signoff/pending](signoff/pending) with its figure and reason.
+Each item stands in [signoff/pending](signoff/pending) for both levels with its figure and
+reason.
 
 - **The output window of the video pins.** Strong pad inputs, a centering delay on vid_clk and
   a shorter shared clock path took the slow-corner miss from 0.707 to 0.225 ns, and the window is
@@ -84,7 +114,8 @@ Each item stands in [signoff/pending](signoff/pending) with its figure and reaso
   padded chip's ports are its bond pads on TopMetal2, so it fails the 44 pad nets. The
   project's own top-layer check stands in (`make top-layer-check`, in `make checks`): it reads
   the routed DEF and fails on any signal or clock wire or via above Metal5 and on any port shape
-  that is not a bond pad plate. It finds none on the release layout.
+  that is not a bond pad plate. It finds none on either release's layout. Sign-off 1.6d still
+  fails the pad nets (run retry16-1.0).
 - **Density windows over the D-PHY (`tool:`).** 7 Activ windows and two windows on each of
   Metal1 to Metal5 stay under 25%, because the black box counts as empty and the PHY covers 35 to
   85% of each. None can reach 25% with our fill alone. The integration notes give, per layer and
@@ -96,7 +127,12 @@ Not counted by sign-off, or found by reasoning:
 
 - Two mutants survive the testbench, an inverted clock on one lane's centre gate and a stuck
   frame-done term. No run can show either at the pins (design review, findings 14 and 15, and
-  [runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+  [runs/mutant_survivors.rst](runs/mutant_survivors.rst)). At release 1.1's level the draw
+  changes and holds a third survivor of the same kind, the byte clock inverted at its mux
+  (finding 30), so that level catches 28 of 30 against release 1.0's 29 of 30. The draw holds no
+  mutant in the patch's new lines. A probe of those lines, one change at a time, failed the bench
+  for four changes and passed it for an acknowledge through one flop instead of two, which only
+  the crossings check's structure holds ([runs/release_1_1.rst](runs/release_1_1.rst)).
 - The mutants check makes no mutant in colsum_store, so the mutant figures say nothing about it,
   although it holds the four column-sum SRAMs and more flops than any other unit (2,824 in the
   synthesis of release-1.0). The sign-off configuration keeps it as written because its gated
@@ -107,8 +143,12 @@ Not counted by sign-off, or found by reasoning:
   test=zero_weight, test=errors, test=spi_tables, test=slow_link, test=reset_rx,
   test=reset_core, test=reset_out and test=test_mode send the first rows of their frames
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
-- Only one SPI write may be made between a chip reset and the start of clk_core. A second access
-  cancels the first (design review, finding 13).
+- In release 1.0 only one SPI write may be made between a chip reset and the start of clk_core,
+  and a second access cancels the first (design review, finding 13). Release 1.1 still carries
+  out only one access before clk_core starts, but it ignores the rest visibly instead of losing
+  the first.
+- Release 1.1's four new SPI registers are on no scan chain, so a scan test sees them as unknown
+  (design review, finding 21).
 - The sign-off's own copy of the GDS for its well checks keeps the SRAM array's NWell columns of
   rows 2 and 3 without their taps, so the kit's deck reports 1,548 NW.b1 markers there. The chip
   GDS itself is clean under the same deck ([runs/nwell_markers.rst](runs/nwell_markers.rst)).
@@ -123,26 +163,34 @@ The RTL is frozen as of commit `79c7ffe`. Its synthesized standard-cell area (1.
 LANES 2) and the twelve SRAMs fill the L to 52.1% at the start of placement, and this fixes the
 floorplan: a core box of 2800 x 2313 um in a die of 3520 x 3033 um (10,676,160 um2), derived in
 the plan's Floorplan section. An RTL change needs a reason from a sign-off report, a review
-finding or a failing test, named in its commit message. None was made after the freeze.
+finding or a failing test, named in its commit message. The only one after the freeze is release
+1.1's SPI change, from design review finding 13, which is a patch in [eco/](eco/) and leaves
+[rtl/](rtl/) as release 1.0 has it.
 
 ## Use
 
     make ci             # the test command, which CI runs: model test, committed cases, sign-off's
-                        # function checks, the DDR order check, the flow to placement, the floorplan
-                        # check and its bad-input test, equivalence of the placed netlist, sign-off's
-                        # early check
+                        # function checks of both levels, the DDR order check, the flow to
+                        # placement, the floorplan check and its bad-input test, equivalence of the
+                        # placed netlist, sign-off's early check
     make place          # synthesis and the layout flow through placement, into build/
-    make signoff        # the layout from a clean build to GDS, the whole sign-off run, then the
-                        # project's own checks and their bad-input runs
-    make handoff        # the hand-off views into build/handoff/, each read back
+    make signoff        # release 1.0's layout from a clean build to GDS, release 1.1's ECO on it,
+                        # the whole sign-off run of each level, then the project's own checks on
+                        # both layouts and their bad-input runs
+    make eco-src        # release 1.1's RTL and testbench, patched into build/eco/src
+    make eco-layout     # release 1.1's ECO on release 1.0's routed database, to its GDS
+    make handoff        # release 1.1's hand-off views into build/eco/handoff/, each read back
+    make handoff-chip   # the same for release 1.0 into build/handoff/
     make handoff-check-bad   # each read-back on a bad copy of its view, which it must fail
     make window-report  # the video output window per corner, with its paths
 
 The project needs the installed `signoff` command, which is its sign-off, OpenROAD, Verilator,
 KLayout, Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` may be
-a link to a cache folder. A whole `make signoff` took 110 minutes on 12 cores in the release run.
+a link to a cache folder. A whole `make signoff` took {signoff_minutes} minutes in the release
+run of release 1.1, one level after the other, because a sign-off run holds about 27 GB while
+its DRC starts.
 
 The runs behind the figures are listed in [runs/runs.csv](runs/runs.csv), each with its commit.
-The main figures of release-1.0 stand in [runs/signoff.csv](runs/signoff.csv), to which later
+The main figures of both levels stand in [runs/signoff.csv](runs/signoff.csv), to which later
 sign-off runs are held.
