@@ -40,3 +40,4 @@ so-eco1,25914ce,signoff,2,60309,,-0.225,,-0.169,,,,ECO level full run stopped in
 function-eco1,881e5a3,signoff,2,,,,,,,,,ECO level lock design bench coverage mutants on the extended test=cold_start: 12 of 12 runs; mutants 28 of 30 (new phase-only survivor: byte clock inverted at its mux) and 19 of 20; coverage 99.42% lines 98.76% branches
 probe-eco1,95aee79,probe,2,,,,,,,,,one change at a time in the new SPI logic then the bench: held stuck 0 refused never set busy_out stuck 0 and write decision without refused fail test=cold_start; one-flop acknowledge and unmasked ignored read data pass
 function-eco2,d3f51d0,signoff,2,,,,,,,,,ECO level function checks on the bench with an ignored read after a taken read of ID: bench 12 of 12 coverage mutants 28 of 30 and 19 of 20 gatesim 24 of 24 faults 7 of 7
+ci-7,7e91fc6,ci,2,,,,,,,,,clean-clone make ci passed in 637 s with an empty HOME, both levels' function checks, beside the release-1.1 run
