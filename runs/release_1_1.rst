@@ -12,8 +12,8 @@ The release run, release-1.1, is a clean clone of commit ``91a9bc8`` with an emp
 ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` then ``make handoff THREADS=8``.
 ``make signoff`` built release 1.0's layout, whose routed DEF is bit for bit release-1.0's (MD5
 ``2d5dc2dffe6bacf4ffbb187ea62c5a16`` in both), then the ECO, then signed off both levels, then
-ran the own checks. It took {signoff_minutes} minutes ({signoff_seconds} s), and ``make handoff``
-{handoff_seconds} s.
+ran the own checks. It took 184 minutes (11,010 s), and ``make handoff``
+20 s.
 
 The ECO
 -------

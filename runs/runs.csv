@@ -41,3 +41,4 @@ function-eco1,881e5a3,signoff,2,,,,,,,,,ECO level lock design bench coverage mut
 probe-eco1,95aee79,probe,2,,,,,,,,,one change at a time in the new SPI logic then the bench: held stuck 0 refused never set busy_out stuck 0 and write decision without refused fail test=cold_start; one-flop acknowledge and unmasked ignored read data pass
 function-eco2,d3f51d0,signoff,2,,,,,,,,,ECO level function checks on the bench with an ignored read after a taken read of ID: bench 12 of 12 coverage mutants 28 of 30 and 19 of 20 gatesim 24 of 24 faults 7 of 7
 ci-7,7e91fc6,ci,2,,,,,,,,,clean-clone make ci passed in 637 s with an empty HOME, both levels' function checks, beside the release-1.1 run
+release-1.1,91a9bc8,signoff,2,60309,1357873,-0.225,,-0.169,0,17,62.7,clean clone; make signoff 11010 s (both levels one after the other) then make handoff 20 s; release DEF bit for bit release-1.0's; berkane_eco and berkane SIGNOFF OPEN (28 and 27 passed with --record) on the pending rows only; ECO 12 cells added 0 moved 43 nets rerouted; frozen and goals pass; own checks on both layouts pass

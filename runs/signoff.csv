@@ -17,3 +17,21 @@ berkane,setup_slack_ns,-0.225485
 berkane,synth_cells,60101
 berkane,timed_endpoints,55461
 berkane,wire_length_um,5.63569e+06
+berkane_eco,bench_lanes,2
+berkane_eco,bench_pixel_cycles,13
+berkane_eco,cell_area_um2,1.35787e+06
+berkane_eco,core_area_um2,6.46645e+06
+berkane_eco,die_area_um2,1.06762e+07
+berkane_eco,excepted_endpoints,33928
+berkane_eco,exceptions,39
+berkane_eco,hold_slack_ns,-0.169281
+berkane_eco,lane_cycles_over_first,24
+berkane_eco,max_delays_ns,8
+berkane_eco,multicycles,3
+berkane_eco,period_ns,8.695
+berkane_eco,pixel_rate_mpix,8.84682
+berkane_eco,power_mw,108.257
+berkane_eco,setup_slack_ns,-0.225485
+berkane_eco,synth_cells,60309
+berkane_eco,timed_endpoints,55477
+berkane_eco,wire_length_um,5.63704e+06

@@ -16,7 +16,7 @@ southeast region mostly filler. The ECO's 12 cells sit beside the SPI logic, too
 
 ## Release 1.1
 
-Release 1.1 is commit `{release_commit}`. **The chip is not signed off.** It changes only the SPI
+Release 1.1 is the commit that follows run release-1.1 in runs/runs.csv, named by its hash in the next record. **The chip is not signed off.** It changes only the SPI
 port: with clk_core stopped, release 1.0 let a second SPI access cancel the first, so a host
 that configured the chip before starting the clock lost its writes without notice. Release 1.1
 holds one access until the core acknowledges it, ignores every later one while it is held, and
@@ -67,7 +67,7 @@ named, recorded under [runs/](runs/). Release 1.0's figures are in
 | starting utilization over the L | 52% | 52.1% (2.877 of 5.524 mm2) | own floorplan check, release-1.0 layout; the frozen check holds release 1.1 to it |
 | byte-clock insertion delay | <= 2.7 ns | 1.16 to 1.29 ns | own check, release-1.1 layout |
 | static IR drop per rail | <= 3% | VDD 1.19% (14.3 mV), VSS 1.11% (13.3 mV) | release-1.1 |
-| supply pad current | within DC EM limit | {pad_em} | own check on the release-1.1 current map |
+| supply pad current | within DC EM limit | 24.6 mA worst, limit 1,040 mA | own check on the release-1.1 current map |
 | power on the workload | | 108.3 mW | release-1.1 |
 | LVS | clean | clean | release-1.1 |
 | DRC | clean | 17 density windows over the D-PHY black box (AFil.g2 7, M1Fil.h to M5Fil.h 2 each), nothing else | release-1.1 |
@@ -187,7 +187,7 @@ finding or a failing test, named in its commit message. The only one after the f
 The project needs the installed `signoff` command, which is its sign-off, OpenROAD, Verilator,
 KLayout, Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` may be
-a link to a cache folder. A whole `make signoff` took {signoff_minutes} minutes in the release
+a link to a cache folder. A whole `make signoff` took 184 minutes in the release
 run of release 1.1, one level after the other, because a sign-off run holds about 27 GB while
 its DRC starts.
 
