@@ -16,7 +16,8 @@ southeast region mostly filler. The ECO's 12 cells sit beside the SPI logic, too
 
 ## Release 1.1
 
-Release 1.1 is the commit that follows run release-1.1 in runs/runs.csv, named by its hash in the next record. **The chip is not signed off.** It changes only the SPI
+Release 1.1 is the commit from which its release run was built from a clean clone; runs/runs.csv
+and the run's record name it by its hash. **The chip is not signed off.** It changes only the SPI
 port: with clk_core stopped, release 1.0 let a second SPI access cancel the first, so a host
 that configured the chip before starting the clock lost its writes without notice. Release 1.1
 holds one access until the core acknowledges it, ignores every later one while it is held, and
