@@ -124,10 +124,10 @@ diff -ru a/rtl/spi_slave.v b/rtl/spi_slave.v
  
  endmodule
 diff --git a/tb/berkane_tb.sv b/tb/berkane_tb.sv
-index 98fa6f2..b6e3281 100644
+index 53cfd5b..7ca1964 100644
 --- a/tb/berkane_tb.sv
 +++ b/tb/berkane_tb.sv
-@@ -488,8 +488,31 @@ module berkane_tb;
+@@ -498,8 +498,31 @@ module berkane_tb;
    // SPI MASTER
    real last_write_edge = 0.0;
  
@@ -161,7 +161,7 @@ index 98fa6f2..b6e3281 100644
      bit [55:0] frame_bits;
      int cycles;
      frame_bits = read ? {1'b1, address[14:0], 40'd0} : {1'b0, address[14:0], data, 8'd0};
-@@ -510,13 +533,23 @@ module berkane_tb;
+@@ -520,13 +543,23 @@ module berkane_tb;
        spi_sck = 1'b1;
        if (read && i >= 24)
          result = {result[30:0], spi_miso};
@@ -187,7 +187,7 @@ index 98fa6f2..b6e3281 100644
      #(SPI_PERIOD / 2.0);
      spi_cs_n = 1'b1;
      spi_mosi = 1'b0;
-@@ -525,6 +558,7 @@ module berkane_tb;
+@@ -535,6 +568,7 @@ module berkane_tb;
  
    // In test mode clk_core clocks the SPI logic in place of spi_sck, and only rst_n clears its
    // frame count, so every access starts with a chip reset released while clk_core is low.
@@ -195,7 +195,7 @@ index 98fa6f2..b6e3281 100644
    task automatic test_mode_access(input bit read, input int address, input bit [55:0] frame_bits, input int cycles,
                                    output bit [31:0] result);
      result = 32'd0;
-@@ -537,9 +571,8 @@ module berkane_tb;
+@@ -547,9 +581,8 @@ module berkane_tb;
        @(posedge clk_core);
        if (read && i >= 24)
          result = {result[30:0], spi_miso};
@@ -207,7 +207,7 @@ index 98fa6f2..b6e3281 100644
        @(negedge clk_core);
      end
      spi_cs_n = 1'b1;
-@@ -547,13 +580,13 @@ module berkane_tb;
+@@ -557,13 +590,13 @@ module berkane_tb;
      repeat (8) @(negedge clk_core);
    endtask
  
@@ -225,7 +225,7 @@ index 98fa6f2..b6e3281 100644
    endtask
  
    task automatic check_register(input int address, input bit [31:0] expected, input string what);
-@@ -1370,6 +1403,187 @@ module berkane_tb;
+@@ -1448,6 +1481,187 @@ module berkane_tb;
      check_register(REG_FRAME_COUNT, rows >= HEIGHT ? 32'd1 : 32'd0, "FRAME_COUNT");
    endtask
  
@@ -413,9 +413,9 @@ index 98fa6f2..b6e3281 100644
    // A host may hold clk_core until after rst_n rises and make its first access before it starts
    // the clock. The request crossing toggles once per access and each pass makes five accesses,
    // so one of the two resets comes after an odd count of accesses since power-up.
-@@ -1398,6 +1612,7 @@ module berkane_tb;
-       check_register(REG_IRQ_ENABLE, 32'h0000_05A5, $sformatf("IRQ_ENABLE, pass %0d", pass));
-     end
+@@ -1489,6 +1703,7 @@ module berkane_tb;
+     check_register(REG_IRQ_ENABLE, 32'h0000_0963, "IRQ_ENABLE, second of two writes back to back with clk_core at 12.5 MHz");
+ 
      check_register(REG_ID, CHIP_ID, "ID after the cold starts");
 +    run_held_accesses();
    endtask

@@ -217,6 +217,16 @@ module berkane_tb;
       @(posedge clk_core);
   endtask
 
+  // The clock stops for no time at a falling edge and goes on at the new period.
+  task automatic set_core_period(input real period);
+    core_clock_stopped = 1'b1;
+    @(negedge clk_core);
+    core_period = period;
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    core_low = core_period - core_high;
+    core_clock_stopped = 1'b0;
+  endtask
+
   task automatic wait_ns(input real delay);
     #(delay);
   endtask
@@ -998,13 +1008,14 @@ module berkane_tb;
     set_watchdog(2 * (HEIGHT + BLANKING_LINES) + 30);
     write_case_registers();
     enable_link(1'b1);
+    // The first frame carries a 241st line, which must be dropped and leave the second frame whole.
     for (int image = 0; image < 2; image++) begin
       void'(expect_frame(image, HEIGHT, HEIGHT));
-      send_frame(image, HEIGHT, 1'b1);
+      send_frame(image, image == 0 ? HEIGHT + 1 : HEIGHT, 1'b1);
     end
     wait_frames_closed(2);
     wait_ns(2000.0);
-    check_status(32'd1 << FRAME_DONE, "after the workload frames");
+    check_status((32'd1 << FRAME_DONE) | (32'd1 << EXTRA_LINE), "after the workload frames");
     check_register(REG_FRAME_COUNT, 32'd2, "FRAME_COUNT");
     check_register(REG_CRC_COUNT, 32'd0, "CRC_COUNT");
     if (pixel_cycles.size() != 2)
@@ -1056,14 +1067,17 @@ module berkane_tb;
   task automatic run_errors();
     localparam int CRC_ROW = 9;
     localparam int ECC_ROW = 12;
+    localparam int CRC_RUN_FIRST = 20;
+    localparam int CRC_RUN_LAST = 31;
     localparam int OPEN_ROWS = 7;
     int rows;
     int id;
     int new_id;
+    int crc_lines;
     longint start;
-    bit [31:0] rows_word;
+    bit [255:0] crc_rows;
     bit [31:0] expected;
-    rows = frame_rows(18);
+    rows = frame_rows(CRC_RUN_LAST + 2);
     load_case("workload", 2);
     set_watchdog(rows + frame_rows(12) + 120);
     write_case_registers();
@@ -1071,9 +1085,12 @@ module berkane_tb;
     spi_write(REG_IRQ_ENABLE, 32'd1 << CRC_ERROR);
 
     // CRC error, corrected header and ignored packets in one frame
+    // Rows 20 to 31 set the upper bits of CRC_ROWS0, so every bit of the read data is seen at 1.
     clear_faults();
     line_fault[CRC_ROW] = FAULT_CRC;
     line_fault[ECC_ROW] = FAULT_ECC_SINGLE;
+    for (int row = CRC_RUN_FIRST; row <= CRC_RUN_LAST; row++)
+      line_fault[row] = FAULT_CRC;
     line_extra[3] = EXTRA_OTHER_CHANNEL;
     line_extra[4] = EXTRA_EMBEDDED;
     line_extra[5] = EXTRA_RAW10;
@@ -1093,11 +1110,17 @@ module berkane_tb;
     if (rows >= HEIGHT)
       expected = expected | (32'd1 << EXTRA_LINE);
     check_status(expected, "after the frame with a CRC error");
-    check_register(REG_CRC_COUNT, 32'd1, "CRC_COUNT");
-    for (int word = 0; word < 8; word++) begin
-      rows_word = (word == CRC_ROW / 32) ? (32'd1 << (CRC_ROW % 32)) : 32'd0;
-      check_register(REG_CRC_ROWS + word, rows_word, $sformatf("CRC_ROWS%0d", word));
+    crc_rows = '0;
+    crc_lines = 0;
+    for (int row = 0; row < HEIGHT; row++) begin
+      if (line_fault[row] == FAULT_CRC) begin
+        crc_rows[row] = 1'b1;
+        crc_lines++;
+      end
     end
+    check_register(REG_CRC_COUNT, 32'(crc_lines), "CRC_COUNT");
+    for (int word = 0; word < 8; word++)
+      check_register(REG_CRC_ROWS + word, crc_rows[32 * word +: 32], $sformatf("CRC_ROWS%0d", word));
     spi_write(REG_CRC_COUNT, 32'd0);
     check_register(REG_CRC_COUNT, 32'd0, "CRC_COUNT after a write");
     clear_status();
@@ -1135,6 +1158,61 @@ module berkane_tb;
     check_status(frame_end_status(rows), "after the frame that cut an open frame");
     clear_status();
     check_register(REG_FRAME_COUNT, full_frames ? 32'd2 : 32'd0, "FRAME_COUNT");
+
+    header_error_outside_frame();
+  endtask
+
+  // A read returns the register as it was when the read took effect, at most five core cycles
+  // after its 16th SCK edge, and loads its data at the 24th falling edge. irq shows the moment a
+  // STATUS bit is set, so a header error is timed to set header_error between the two.
+  task automatic header_error_outside_frame();
+    real edge16 = SPI_PERIOD / 2.0 + 15.0 * SPI_PERIOD;
+    real data_load = 24.0 * SPI_PERIOD;
+    real effect_bound = edge16 + 6.0 * core_period;    // five cycles, and one for irq
+    real pushed;
+    real latency;
+    real read_start;
+    real set_time;
+    bit [31:0] value;
+    dphy_feed::burst_t packet;
+
+    packet = short_packet(DT_FRAME_END, frame_number);
+    packet[1] = packet[1] ^ 8'h08;
+    packet[2] = packet[2] ^ 8'h01;
+    spi_write(REG_IRQ_ENABLE, 32'd1 << HEADER_ERROR);
+
+    // alone, to measure its delay to irq
+    wait_link_idle();
+    pushed = $realtime;
+    push_burst(packet);
+    wait (irq === 1'b1);
+    latency = $realtime - pushed;
+    check_status(32'd1 << HEADER_ERROR, "after a two-bit header error outside a frame");
+    clear_status();
+    check_irq(1'b0, "after header_error was cleared");
+
+    // during a read of STATUS
+    wait_link_idle();
+    wait_ns(1000.0);
+    read_start = $realtime;
+    fork
+      spi_read(REG_STATUS, value);
+      begin
+        wait_ns((effect_bound + data_load) / 2.0 - latency);
+        push_burst(packet);
+        wait (irq === 1'b1);
+        set_time = $realtime - read_start;
+      end
+    join
+    if (set_time <= effect_bound || set_time >= data_load)
+      fail($sformatf("header error set STATUS %0.1f ns into the read of STATUS, outside %0.1f to %0.1f ns",
+                     set_time, effect_bound, data_load));
+    if (value !== 32'd0)
+      fail($sformatf("a read of STATUS returns 0x%08h, with header_error set %0.1f ns after its 16th SCK edge",
+                     value, set_time - edge16));
+    check_status(32'd1 << HEADER_ERROR, "after a header error during a read of STATUS");
+    clear_status();
+    spi_write(REG_IRQ_ENABLE, 32'd0);
   endtask
 
   // The CONTROL write crosses into the core, and the domain leaves reset through
@@ -1375,6 +1453,7 @@ module berkane_tb;
   // so one of the two resets comes after an odd count of accesses since power-up.
   task automatic run_cold_start();
     bit [31:0] filter_value [2] = '{32'h0000_4002, 32'h0000_C109};
+    real nominal_period;
     set_watchdog(10);
     for (int pass = 0; pass < 2; pass++) begin
       // chip reset with clk_core stopped
@@ -1397,6 +1476,18 @@ module berkane_tb;
       spi_write(REG_IRQ_ENABLE, 32'h0000_05A5);
       check_register(REG_IRQ_ENABLE, 32'h0000_05A5, $sformatf("IRQ_ENABLE, pass %0d", pass));
     end
+
+    // back-to-back writes at 12.5 MHz
+    // A write takes effect up to five core cycles (400 ns here) after its 48th SCK edge, so the
+    // next frame starts while the first write is still crossing.
+    nominal_period = core_period;
+    set_core_period(80.0);
+    spi_write(REG_FILTER, 32'h0000_2A06);
+    spi_write(REG_IRQ_ENABLE, 32'h0000_0963);
+    set_core_period(nominal_period);
+    check_register(REG_FILTER, 32'h0000_2A06, "FILTER, first of two writes back to back with clk_core at 12.5 MHz");
+    check_register(REG_IRQ_ENABLE, 32'h0000_0963, "IRQ_ENABLE, second of two writes back to back with clk_core at 12.5 MHz");
+
     check_register(REG_ID, CHIP_ID, "ID after the cold starts");
   endtask
 
