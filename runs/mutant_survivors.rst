@@ -130,3 +130,174 @@ stuck at 0, the CONTROL address decode stuck at 0) are caught by test=cold_start
 
 Coverage of the patched RTL is 99.42% of lines (1024 of 1030) and 98.76% of branches (478 of
 484), against release 1.0's 99.41% and 98.75%.
+
+Draws of seeds 2 and 3
+----------------------
+
+The mutants check was repeated with ``--seed 2`` and ``--seed 3`` at both levels, on the
+testbench of commit ``536db91``, to see what other draws leave alive. Each draw fell short of
+the bar for all modules and passed the one for control logic:
+
+=========  ===========  ============  =============  ==============
+level      seed         all modules   control logic  survivor kinds
+=========  ===========  ============  =============  ==============
+berkane    2            23 of 30      15 of 20       12
+berkane    3            22 of 30      16 of 20       12
+ECO        2            24 of 30      15 of 20       11
+ECO        3            22 of 30      16 of 20       12
+=========  ===========  ============  =============  ==============
+
+The two levels drew the same kinds, apart from the old-frame guard of the line store, which only
+the ECO's seed 2 drew. We read the RTL around each survivor against the interface
+specification. Four kinds change a pin in legal use and pointed at gaps in the testbench. Three
+runs were extended for them, and no run was added.
+
+New checks
+~~~~~~~~~~
+
+* test=workload sends a 241st line in the first frame. STATUS must then show extra_line, and
+  the second frame must still leave the output whole (Errors, a 241st line).
+* test=errors puts CRC errors on rows 20 to 31 as well as row 9. CRC_ROWS0 then has its upper
+  twelve bits set, and with ID and the tables every bit of the SPI read data is seen at 1.
+  CRC_COUNT and the CRC_ROWS words are now derived from the rows that carry a CRC error.
+* test=errors ends with a two-bit header error outside a frame. It must set header_error and
+  nothing else (Errors), first alone and then while STATUS is read. A read returns the register
+  as it was when the read took effect, at most five core cycles after its 16th SCK edge, and its
+  data is loaded at the 24th falling edge (SPI). The first error measures its delay to irq, and
+  the second is timed for the middle of that interval. The run fails if irq
+  rises outside it, because the check would then prove nothing.
+* test=cold_start makes two writes back to back with clk_core at 12.5 MHz. A write takes effect
+  up to five core cycles (400 ns at this clock) after its 48th SCK edge, so the next frame starts
+  while the first write is still crossing. The clock changes its period at a falling edge
+  between frames, and both registers are read back at 115 MHz.
+
+The new checks fail with the mutants below, all built and run as the mutants check does, with
+this testbench and ``+signoff_mutant=N``::
+
+   berkane seed 2, mutant 11, event 7 (extra_line) synchronizer stuck at 0, test=workload:
+   BENCH FAIL STATUS after the workload frames: register 0x0003 reads 0x00000400, expected
+   0x00000600 (at 18001.675 us)
+
+   berkane seed 3, mutant 2, rdata[27] stuck at 0, test=errors:
+   BENCH FAIL CRC_ROWS0: register 0x0010 reads 0xf7f00200, expected 0xfff00200 (at 1586.607 us)
+
+   berkane seed 3, mutant 100, read_access stuck at 1 as the condition of rdata, test=errors:
+   BENCH FAIL a read of STATUS returns 0x00000004, with header_error set 239.7 ns after its 16th
+   SCK edge (at 4889.559 us)
+
+   berkane seed 2, mutant 104, the write condition of req_addr stuck at 1, test=cold_start:
+   BENCH FAIL FILTER, first of two writes back to back with clk_core at 12.5 MHz: register
+   0x0005 reads 0x0000c109, expected 0x00002a06 (at 46.400 us)
+
+Mutant 109 of seed 2 is the same kind as mutant 100 of seed 3. At the ECO level the same kinds
+fail with the same lines (mutant 11 of seed 2, mutants 2 and 100 of seed 3, mutant 109 of seed
+2). The
+write condition of req_addr (mutant 106 of the ECO's seed 2) passes there, for the reason in the
+next table. With no mutant every changed run passes at both levels.
+
+Survivors that no pin shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Numbers are those of the release level, and seed 2 unless marked s3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - reason
+   * - 2, and 0 s3: first stage of the input domain's reset synchronizer stuck at 1 or without
+       its reset
+     - The read side of the input FIFO and the event synchronizers leave reset one core edge
+       early. Their reset is released together with the byte domain's, which needs two byte
+       clocks to leave reset and several more before a word or an event toggle can reach the
+       FIFO, so the read side only finds it empty one cycle longer. After a CONTROL write the
+       interface gives the release only within five core cycles. In test mode the synchronizer
+       is bypassed.
+   * - 11 s3: first stage of event 4 (overflow) synchronizer without its reset
+     - The stage samples the receiver's toggle at every core edge, and the toggle is held at 0
+       by the same reset. It is 0 by the time the second stage leaves reset, two core edges
+       after the release, also when clk_core was stopped through a chip reset.
+   * - 7: req_write without its reset; 3 s3: the receiver's header_low without its reset;
+       25: the input FIFO's storage without its reset
+     - Each is loaded before every use. req_write is loaded at the SCK edge that flips the
+       request toggle, and a chip reset clears both sides of the toggle's crossing. header_low
+       is loaded by the burst start that opens the header state. A FIFO word is read only
+       behind the synchronized write pointer.
+   * - 104 at the ECO level (106): the write condition of req_addr stuck at 1
+     - The port then loads req_addr at every SCK edge, but only while no access is held. The
+       core copies the address in the cycle of its acknowledge, and the port sees that
+       acknowledge before it changes req_addr again. Every request loads the address afresh at
+       its own toggle edge. In release 1.0 nothing holds it, and test=cold_start catches it.
+   * - 0: offset range test of lane 0 stuck at 1 in active4
+     - For lane 0 every cycle of the 13-cycle slot carries an offset (2c at most 24), and the
+       slot phase counts 0 to 12 from reset, so the term is 1 whenever it is used.
+   * - 8: rise half of the vid_clk DDR cell stuck at 1
+     - The flop loads the constant 1 at every falling edge of clk_host. It differs only before
+       the first edge after power-up, which no run may judge because gate-level runs start from
+       random values.
+   * - 9: bit 14 of the frame number inverted in the frame-start word
+     - The frame number goes into the input FIFO with the frame start, and the core reads only
+       the word's kind. No pin or register carries the frame number.
+   * - 93 and 21 s3: line buffer read enable held during writes, and mask bit 40 held in pixel
+       writes; 100, 102 and 93 s3: a line buffer enabled in its idle cycles
+     - Reads that no output uses, and data that no output uses. A buffer's read register is taken
+       by the window at its shift and by the output queue's two-entry stage, each exactly two
+       cycles after its own access. The write-through and the idle reads change the register
+       only after that. Bit 40 of a line word is never read, because the window takes bits 0 to
+       39 and the queue reads only words 320 to 511.
+   * - 32 at the ECO level: the old-frame guard of the line store stuck at rows below 3; 103 s3:
+       the engine term of a new frame's writes stuck at 1
+     - Both differ only while a new frame's rows are written and the previous frame's last
+       passes still run. The filtered frame leaves about three line periods after its last
+       line, and the interface requires frame blanking of at least four line periods, so these
+       passes end before the new frame's first rows are written. The workload's two frames run
+       at that minimum blanking.
+   * - 9 s3: bit 5 of read_pass stuck at 0 in read_exists
+     - Only read_pass 243, one past the last pass, compares differently. It is reached after pass
+       242 has read row 239 to its end, when every row is written or a new frame's start holds
+       the rows-written term at 1, so readiness does not change.
+   * - 31 s3: pixel_accept stuck at 1 in the count of pixels inside the VST
+     - The count then runs through 0 to 3, so start, line-status and abort words wait up to three
+       cycles more and can pass a pixel still in the VST. A frame start is taken at least four
+       cycles after the abort or status word ahead of it, and the pixel's write comes two cycles
+       after its pop, so every pixel is written before the next frame's counters are cleared.
+   * - 104 s3: the first term of 'queue_read & queue_read_grant' stuck at 1
+     - The line store's grant already contains queue_read, so the expression is unchanged. The
+       proof cuts the instance and cannot see it.
+   * - 24 s3: byte clock inverted at the clock mux
+     - Design review, finding 30.
+
+Run times and results
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed each changed run with and without the change, both builds side by side on the same
+machine load as the mutants check builds them, with no mutant on. The wall times vary with the
+machine's load by about 10%, and the simulated times do not.
+
+================  =========  ==================  ==================
+run               level      simulated (us)      wall (s)
+================  =========  ==================  ==================
+test=workload     berkane    17,970 to 18,010    22.4 to 21.9
+test=errors       berkane    4,336 to 4,900      5.7 to 6.1
+test=cold_start   berkane    41 to 52            0.09 to 0.10
+test=workload     ECO        17,970 to 18,010    22.7 to 23.1
+test=errors       ECO        4,336 to 4,898      5.3 to 6.0
+test=cold_start   ECO        207 to 218          0.25 to 0.26
+================  =========  ==================  ==================
+
+The sign-off's lock, design, bench and coverage checks pass at both levels on commit
+``ae31516``:
+
+==========  ==============  ===============  ==================  ============
+level       bench           lines            branches            simulation
+==========  ==============  ===============  ==================  ============
+berkane     12 of 12 runs   99.41% (1014)    98.75% (473)        34.9 s
+ECO         12 of 12 runs   99.42% (1024)    98.76% (478)        29.9 s
+==========  ==============  ===============  ==================  ============
+
+The release level's 34.9 s was measured under a heavier load than the ECO's 29.9 s, against
+28.6 s for the unchanged testbench. The added simulated time is 0.6 ms of about 30 ms. The
+three testbench faults apply to the new testbench without offset, and the ECO patch applies
+with its testbench hunks regenerated. Not run: the mutants, gate-level simulation and faults
+checks, so the figures of the default draw are not yet measured on this testbench.
