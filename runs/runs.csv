@@ -7,7 +7,7 @@ synth-2,b2b57fd,synthesis,2,60138,1076189,,,,,,,serial ivst; 8-entry output FIFO
 place-1,b2b57fd,placement,2,60138,1313513,0.676,0,,0,,66.5,core box 2620 x 2150; SRAM read flops at their pins
 place-2,b2b57fd,placement,2,60138,1309068,1.166,0,,0,,52.1,core box 2800 x 2313; starting utilization; 56.3% placed; vid_* -1.49 setup -0.96 hold before the tree
 place-3,a0407c3,placement,2,60138,1309068,0.794,0,,0,,52.1,same as place-2 with the flow checks added to the stage; clean-clone CI run gave the same figures
-cov-1,51d7862,coverage,2,,,,,,,,,sign-off coverage of all ten bench runs: lines 99.4% (1014 of 1020), branches 98.3% (471 of 479)
+cov-1,51d7862,coverage,2,,,,,,,,,"sign-off coverage of all ten bench runs: lines 99.4% (1014 of 1020), branches 98.3% (471 of 479)"
 ci-2,d605cd4,ci,2,,,,,,,,,clean-clone make ci passed in 324 s; mutants 27 of 30 and 19 of 20 caught; bench 10 runs pass
 signoff-1,0706e41,signoff,2,60101,1361000,-0.740,,-0.071,0,15478,62.7,full sign-off: 21 checks pass; IR 1.16% VDD 1.11% VSS; power 111.8 mW; LVS clean; DRC density and pad markers; vid window and two colsum paths -0.126 ns
 partial-1,d755176,signoff --only,2,60101,,-0.740,,-0.191,,,,signoff-1 layout with pin-edge port budgets; crossings electrical sdc pass; scan_in hold -0.191 shift slow; core setup -0.126
@@ -29,7 +29,7 @@ signoff-5,a0c8a1e,signoff --only,2,60101,1357600,-0.225,,-0.169,,32,,layout chec
 gatesim-1,beb3752,signoff --only,2,,,,,,,,,gatesim passes with the new bench run test=cold_start
 lvs-fill,90a48c1,signoff --only,2,,,,,,,,,LVS clean on the signoff-4 layout with the fill of 90a48c1 whose GatPoly crosses Activ fill
 ci-4,07e7d0a,ci,2,,,,,,,,,clean-clone make ci passed in 478 s with an empty HOME
-ci-5,e5ee7f4,ci,2,,,,,,,,,clean-clone make ci passed in 470 s with an empty HOME, beside the release run
+ci-5,e5ee7f4,ci,2,,,,,,,,,"clean-clone make ci passed in 470 s with an empty HOME, beside the release run"
 release-1.0,f2b2e6a,signoff,2,60101,1357576,-0.225,,-0.169,0,17,62.7,clean clone; make signoff 6556 s then make handoff 25 s; SIGNOFF OPEN with 27 checks passing; core setup +1.013 ns slow; LVS clean; DRC only 17 density windows over the PHY; IR 1.19% VDD 1.11% VSS; 108.3 mW; mutants 29 of 30; own checks and hand-off read-backs pass
 ci-6,5f393e7,ci,2,,,,,,,,,clean-clone make ci passed in 391 s with an empty HOME on the release documents
 retry16-1.0,9431016,signoff,2,,,,,,,,,routing and drc of the release-1.0 layout under sign-off 1.6d: top_layer still fails the 44 pad nets on their bond pads (tool: row kept); stopped in DRC to free memory for release-1.1
@@ -40,5 +40,15 @@ so-eco1,25914ce,signoff,2,60309,,-0.225,,-0.169,,,,ECO level full run stopped in
 function-eco1,881e5a3,signoff,2,,,,,,,,,ECO level lock design bench coverage mutants on the extended test=cold_start: 12 of 12 runs; mutants 28 of 30 (new phase-only survivor: byte clock inverted at its mux) and 19 of 20; coverage 99.42% lines 98.76% branches
 probe-eco1,95aee79,probe,2,,,,,,,,,one change at a time in the new SPI logic then the bench: held stuck 0 refused never set busy_out stuck 0 and write decision without refused fail test=cold_start; one-flop acknowledge and unmasked ignored read data pass
 function-eco2,d3f51d0,signoff,2,,,,,,,,,ECO level function checks on the bench with an ignored read after a taken read of ID: bench 12 of 12 coverage mutants 28 of 30 and 19 of 20 gatesim 24 of 24 faults 7 of 7
-ci-7,7e91fc6,ci,2,,,,,,,,,clean-clone make ci passed in 637 s with an empty HOME, both levels' function checks, beside the release-1.1 run
+ci-7,7e91fc6,ci,2,,,,,,,,,"clean-clone make ci passed in 637 s with an empty HOME, both levels' function checks, beside the release-1.1 run"
 release-1.1,91a9bc8,signoff,2,60309,1357873,-0.225,,-0.169,0,17,62.7,clean clone; make signoff 11010 s (both levels one after the other) then make handoff 20 s; release DEF bit for bit release-1.0's; berkane_eco and berkane SIGNOFF OPEN (28 and 27 passed with --record) on the pending rows only; ECO 12 cells added 0 moved 43 nets rerouted; frozen and goals pass; own checks on both layouts pass
+seed2-1.0,536db91,mutants,2,,,,,,,,,release level mutants check with --seed 2 on 3 jobs for a review of the testbench: 23 of 30 (bar 26) and 15 of 20 (bar 14); 12 survivor kinds read against the interface specification (mutant record: draws of seeds 2 and 3)
+seed2-1.1,536db91,mutants,2,,,,,,,,,ECO level mutants check with --seed 2 on 3 jobs: 24 of 30 with 2 proved equivalent and 1 set aside and 15 of 20; the same survivor kinds as the release's and the old-frame guard
+seed3-1.0,536db91,mutants,2,,,,,,,,,release level mutants check with --seed 3 on 2 jobs: 22 of 30 and 16 of 20; rdata bit 27 stuck at 0 and the read data loaded every cycle among the survivors
+seed3-1.1,536db91,mutants,2,,,,,,,,,ECO level mutants check with --seed 3 on 2 jobs: 22 of 30 and 16 of 20; the same draw and survivors as the release level's
+function-b3,19da671,signoff,2,,,,,,,,,release level lock design bench coverage gatesim mutants faults on 4 jobs with the testbench checks for the seed 2 and 3 survivors: 7 passed; bench 12 of 12; coverage 99.41% lines 98.75% branches; gatesim 24 of 24; mutants 29 of 30 and 19 of 20 (survivors 16 and 105 as before); faults 7 of 7
+function-eco3,19da671,signoff,2,,,,,,,,,ECO level lock design bench coverage gatesim mutants faults on 4 jobs on the same testbench: 7 passed; bench 12 of 12; coverage 99.42% lines 98.76% branches; gatesim 24 of 24; mutants 28 of 30 and 19 of 20 (survivors 16 23 104 as before); faults 7 of 7
+seed2-1.0-b3,19da671,mutants,2,,,,,,,,,release level --seed 2 on 2 jobs with the new checks: 24 of 30 and 17 of 20; the extra_line synchronizer the read data condition and the req_addr write condition now caught
+seed2-1.1-b3,19da671,mutants,2,,,,,,,,,ECO level --seed 2 on 2 jobs with the new checks: 25 of 30 with 1 proved equivalent and 1 set aside and 16 of 20; the req_addr write condition survives here since a held access blocks it
+seed3-1.0-b3,19da671,mutants,2,,,,,,,,,release level --seed 3 on 2 jobs with the new checks: 23 of 30 and 17 of 20; rdata bit 27 and the read data condition now caught
+seed3-1.1-b3,19da671,mutants,2,,,,,,,,,ECO level --seed 3 on 2 jobs with the new checks: 23 of 30 and 17 of 20; the same as the release level
