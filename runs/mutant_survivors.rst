@@ -299,5 +299,28 @@ ECO         12 of 12 runs   99.42% (1024)    98.76% (478)        29.9 s
 The release level's 34.9 s was measured under a heavier load than the ECO's 29.9 s, against
 28.6 s for the unchanged testbench. The added simulated time is 0.6 ms of about 30 ms. The
 three testbench faults apply to the new testbench without offset, and the ECO patch applies
-with its testbench hunks regenerated. Not run: the mutants, gate-level simulation and faults
-checks, so the figures of the default draw are not yet measured on this testbench.
+with its testbench hunks regenerated.
+
+Runs function-b3 and function-eco3 (commit ``19da671``, ``--only
+lock,design,bench,coverage,gatesim,mutants,faults`` on 4 jobs) then judged the merged testbench
+at both levels. Both passed all seven checks. Gate-level runs passed on both netlists (24 of 24),
+and the seven planted faults were caught. The default draw was unchanged at 29 of 30 and 28 of 30,
+with the same survivors. The draws of seeds 2 and 3 were repeated on the same commit with 2 jobs
+each:
+
+=========  ====  ===========================  ===========================
+level      seed  all modules, before / after  control logic, before / after
+=========  ====  ===========================  ===========================
+berkane    1     29 / 29 of 30                19 / 19 of 20
+berkane    2     23 / 24 of 30                15 / 17 of 20
+berkane    3     22 / 23 of 30                16 / 17 of 20
+ECO        1     28 / 28 of 30                19 / 19 of 20
+ECO        2     24 / 25 of 30                15 / 16 of 20
+ECO        3     22 / 23 of 30                16 / 17 of 20
+=========  ====  ===========================  ===========================
+
+Over the three draws the two levels now catch the same count, 76 of 90 in all modules, and 53 and
+52 of 60 in control logic. The ECO's shortfall in control logic is the write condition of
+req_addr, which the held access makes invisible. Seeds 2 and 3 stay under the bar for all
+modules, because every survivor left is one of the kinds in the table above that no pin shows.
+The sign-off judges the default draw, and these figures are a review of the testbench only.
