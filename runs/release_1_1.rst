@@ -8,12 +8,17 @@ spi_miso in cycles 16 to 23 of every frame (BERKANE-NLM interface, Accesses whil
 stopped). The change was reviewed from the specification and its plan before any RTL
 (findings 16 to 29), and it is made as an ECO on the routed database of release 1.0.
 
-The release run, release-1.1, is a clean clone of commit ``91a9bc8`` with an empty build folder:
-``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` then ``make handoff THREADS=8``.
-``make signoff`` built release 1.0's layout, whose routed DEF is bit for bit release-1.0's (MD5
-``2d5dc2dffe6bacf4ffbb187ea62c5a16`` in both), then the ECO, then signed off both levels, then
-ran the own checks. It took 184 minutes (11,010 s), and ``make handoff``
-20 s.
+Release 1.1 is commit ``536db91``. Its release run, release-1.1b, is a clean clone of that
+commit with an empty build folder: ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` then
+``make handoff THREADS=8``. ``make signoff`` built release 1.0's layout, whose routed DEF is bit
+for bit release-1.0's (MD5 ``2d5dc2dffe6bacf4ffbb187ea62c5a16``), then the ECO, then signed off
+both levels, then ran the own checks. It took 211 minutes (12,644 s), longer than release-1.1's 184 because
+mutant draws shared the machine, and ``make handoff`` 26 s.
+
+An earlier clean run, release-1.1 (commit ``91a9bc8``, 11,010 s), gave the same layouts, bit for
+bit, and the same figures, but its testbench lacked one case that commit ``89c4b22`` added
+(Tests, below). Run release-1.1b judged the testbench with that case. The ECO's DEF has MD5
+``d38e745a7365ccafa65af3b8225f9520`` in both runs.
 
 The ECO
 -------
@@ -58,18 +63,20 @@ check passes on the ECO layout with the release's four chains.
 Results
 -------
 
-Both levels end SIGNOFF OPEN with 28 checks passed (a run with ``--record``, under which the
-record check is not applicable), and the open checks of each are the video window (slack), the
-pad nets on their bond pads (routing, a ``tool:`` row) and the density windows over the D-PHY
-(drc, ``tool:`` rows). The ECO level's frozen check finds no change to ports, pins, pin order,
-outline, placement or clock tree beyond its four listed registers, and its goals pass.
+The ECO level ends SIGNOFF OPEN with 28 checks passed and release 1.0's level with 27, which has
+no frozen check (runs with ``--record``, under which the record check is not applicable). The open
+checks of each are the video window (slack), the pad nets on their bond pads (routing, a ``tool:``
+row) and the density windows over the D-PHY (drc, ``tool:`` rows). Every figure of both reports
+equals run release-1.1's, and runs/signoff.csv as rewritten by the run is unchanged. The ECO
+level's frozen check finds no change to ports, pins, pin order, outline, placement or clock tree
+beyond its four listed registers, and its goals pass.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release-1.0
-     - release-1.1, ECO
+     - release-1.1b, ECO
    * - cells added, removed, moved, resized
      - -
      - 12, 0, 0, 0
@@ -143,12 +150,13 @@ On the patched RTL all twelve runs pass, and the sign-off's gate-level check pas
 synthesized and the final netlist.
 
 The probe below found that no ignored read of the bench followed a taken read of a nonzero
-value, so a port that left the data unmasked passed. Commit ``89c4b22``, after the release run's
-commit, adds that case to test=cold_start::
+value, so a port that left the data unmasked passed. Commit ``89c4b22`` adds that case to
+test=cold_start::
 
    BENCH FAIL an ignored read of 0x0000 returns 0x424e4c4d, expected 0 (at 204.281 us)
 
 It changes only the testbench hunk of the patch, not the RTL, the netlists or the layout. Run
+release-1.1b passed it at both levels, in the bench and at gate level. Before that, run
 function-eco2 (commit ``d3f51d0``, ``signoff run signoff/berkane_eco.toml --only
 lock,design,bench,coverage,mutants,gatesim,faults`` on 8 jobs in the working build, whose ECO
 layout equals release-1.1's, MD5 ``d38e745a7365ccafa65af3b8225f9520`` of the DEF) judged the new
@@ -171,11 +179,23 @@ write decision without refused                            fails, test=cold_start
 acknowledge through one flop, not two                     passes: a latency of one SCK edge,
                                                           which the crossings check's two-flop
                                                           structure holds instead
-ignored read's data not masked                            passed release-1.1's bench; fails the
-                                                          bench since commit ``89c4b22``, whose
-                                                          cold_start reads ID before an ignored
-                                                          read
+ignored read's data not masked                            passed run release-1.1's bench; fails
+                                                          the bench of release 1.1 (commit
+                                                          ``89c4b22``), whose cold_start reads ID
+                                                          before an ignored read
 ========================================================  ======================================
+
+After the release
+-----------------
+
+Draws of the mutants check with seeds 2 and 3 left 22 to 24 of 30 caught at each level, under the
+bar of 26 that the default draw meets. Four survivor kinds showed gaps in the testbench: a 241st
+line (STATUS.extra_line), bit 27 of the read data, a read of STATUS against an event in the same
+interval, and two writes back to back with a slow clk_core. Commit ``ae31516`` adds checks for
+them to test=workload, test=errors and test=cold_start, and changes neither the RTL nor the
+layout. Runs function-b3 and function-eco3 (commit ``19da671``) passed the function checks of both
+levels on it, with the default draws at 29 and 28 of 30 as before. The remaining survivors, and
+why no pin shows them, are in the mutant record (Draws of seeds 2 and 3).
 
 Not checked
 -----------
@@ -183,5 +203,6 @@ Not checked
 * Scan test of the four new registers (finding 21).
 * The outcome of an acknowledge between a frame's 14th and 16th edges, and clk_core between
   6 and 12 MHz, which the specification leaves open or the bench does not run.
-* The mutants check's draw at this level holds no mutant in the patch's new lines, and its
-  figure is 28 of 30 against release 1.0's 29 of 30 (mutant record, Release 1.1).
+* The mutants check's default draw at this level holds no mutant in the patch's new lines, and
+  its figure is 28 of 30 against release 1.0's 29 of 30 (mutant record, Release 1.1). Over the
+  draws of seeds 1 to 3, on the testbench after the release, both levels catch 76 of 90.

@@ -10,16 +10,15 @@ L-shaped core inside a 68-pad ring. The chip is signed off flat: release 1.0 as 
 
 <img src="runs/chip.png" width="400" alt="routed chip of release 1.1">
 
-*The routed chip of release 1.1 (run release-1.1): the D-PHY in the southwest corner, four rows
+*The routed chip of release 1.1 (run release-1.1b): the D-PHY in the southwest corner, four rows
 of three SRAM strips (rows 2 and 3 back to back), channel 2 full of the filter's lanes, and the
 southeast region mostly filler. The ECO's 12 cells sit beside the SPI logic, too few to see.*
 
 ## Release 1.1
 
-Release 1.1 is the commit from which its release run was built from a clean clone; runs/runs.csv
-and the run's record name it by its hash. **The chip is not signed off.** It changes only the SPI
-port: with clk_core stopped, release 1.0 let a second SPI access cancel the first, so a host
-that configured the chip before starting the clock lost its writes without notice. Release 1.1
+Release 1.1 is commit `536db91`. **The chip is not signed off.** It changes only the SPI port:
+with clk_core stopped, release 1.0 let a second SPI access cancel the first, so a host that
+configured the chip before starting the clock lost its writes without notice. Release 1.1
 holds one access until the core acknowledges it, ignores every later one while it is held, and
 shows that decision on spi_miso in cycles 16 to 23 of every frame. With clk_core running every
 access behaves as in release 1.0 (interface specification, Accesses while clk_core is stopped;
@@ -28,11 +27,14 @@ database: a patch to a copy of the RTL and testbench in [eco/](eco/), 12 cells a
 SPI logic, no cell moved, and 43 nets routed again. The frozen check holds ports, pins, outline,
 placement and the clock tree to release 1.0.
 
-The release run, release-1.1, is a clean clone of commit `91a9bc8` with an empty build
-folder, `make signoff THREADS=8 SIGNOFF_OPTIONS=--record` then `make handoff`. It rebuilt release
-1.0's routed database bit for bit, built the ECO, and signed off both levels. Both end **SIGNOFF
-OPEN** with the same open items as release 1.0, every one on the pending list: the video output
-window, and two `tool:` rows. The run is recorded in [runs/release_1_1.rst](runs/release_1_1.rst).
+The release run, release-1.1b, is a clean clone of commit `536db91` with an empty build folder,
+`make signoff THREADS=8 SIGNOFF_OPTIONS=--record` then `make handoff`. It rebuilt release 1.0's
+routed database bit for bit, built the ECO, and signed off both levels. Both end **SIGNOFF OPEN**
+with the same open items as release 1.0, every one on the pending list: the video output window,
+and two `tool:` rows. An earlier clean run of commit `91a9bc8`, release-1.1, gave the same
+layouts and figures on a testbench that lacked one SPI case. Both runs are recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst). The commits after release 1.1 add testbench checks
+and records only, and change neither the RTL nor the layout (After release 1.1, below).
 
 ## Release 1.0
 
@@ -50,31 +52,42 @@ check against runs/signoff.csv, which holds this run's figures, and passes it, s
 passed with the same failures. No such run of release 1.0 is recorded. The run, its time and
 how its figures compare with this page are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
+## After release 1.1
+
+Draws of the mutants check with seeds 2 and 3, made to review the testbench, caught only 22 to
+24 of 30 at each level. Four of the survivors showed gaps in the testbench, and test=workload,
+test=errors and test=cold_start now check a 241st line, every bit of the read data, a read of
+STATUS against an event in the same interval and two writes back to back with a slow clk_core.
+The rest change no pin in legal use, for the reasons given in
+[runs/mutant_survivors.rst](runs/mutant_survivors.rst). Both levels passed their function checks
+on the new testbench (runs function-b3 and function-eco3), and over the draws of seeds 1 to 3
+each level now catches 76 of 90. The RTL, the netlists and the layout are release 1.1's.
+
 ## Targets and results
 
-All figures are at LANES 2, from release 1.1's level in run release-1.1 unless another run is
+All figures are at LANES 2, from release 1.1's level in run release-1.1b unless another run is
 named, recorded under [runs/](runs/). Release 1.0's figures are in
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | release-1.1 |
-| hold, every mode and corner | >= 0 | +0.074 ns worst (the new SPI acknowledge synchronizer, fast corner), except the video pins | release-1.1 |
-| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225, -0.197, -0.137 ns (slow, typical, fast), hold -0.169 ns (slow) | release-1.1 |
-| pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | release-1.1 bench, test=workload |
-| lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | release-1.1 |
-| cells | about 31,000 planned, at most 62,000 | 60,309 (56,085 logic) | release-1.1 |
-| ECO: cells added, removed, moved; nets rerouted | at most 20, 0, 0; at most 60 | 12, 0, 0; 43 | release-1.1 |
+| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | release-1.1b |
+| hold, every mode and corner | >= 0 | +0.074 ns worst (the new SPI acknowledge synchronizer, fast corner), except the video pins | release-1.1b |
+| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225, -0.197, -0.137 ns (slow, typical, fast), hold -0.169 ns (slow) | release-1.1b |
+| pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | release-1.1b bench, test=workload |
+| lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | release-1.1b |
+| cells | about 31,000 planned, at most 62,000 | 60,309 (56,085 logic) | release-1.1b |
+| ECO: cells added, removed, moved; nets rerouted | at most 20, 0, 0; at most 60 | 12, 0, 0; 43 | release-1.1b |
 | starting utilization over the L | 52% | 52.1% (2.877 of 5.524 mm2) | own floorplan check, release-1.0 layout; the frozen check holds release 1.1 to it |
-| byte-clock insertion delay | <= 2.7 ns | 1.16 to 1.29 ns | own check, release-1.1 layout |
-| static IR drop per rail | <= 3% | VDD 1.19% (14.3 mV), VSS 1.11% (13.3 mV) | release-1.1 |
-| supply pad current | within DC EM limit | 24.6 mA worst, limit 1,040 mA | own check on the release-1.1 current map |
-| power on the workload | | 108.3 mW | release-1.1 |
-| LVS | clean | clean | release-1.1 |
-| DRC | clean | 17 density windows over the D-PHY black box (AFil.g2 7, M1Fil.h to M5Fil.h 2 each), nothing else | release-1.1 |
-| signal wiring above Metal5 | none | none (own top-layer check) | release-1.1 layout |
-| coverage | 90% lines and branches | 99.4% lines, 98.8% branches | release-1.1 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, none in colsum_store | release-1.1 |
+| byte-clock insertion delay | <= 2.7 ns | 1.16 to 1.29 ns | own check, release-1.1b layout |
+| static IR drop per rail | <= 3% | VDD 1.19% (14.3 mV), VSS 1.11% (13.3 mV) | release-1.1b |
+| supply pad current | within DC EM limit | 24.6 mA worst, limit 1,040 mA | own check on the release-1.1b current map |
+| power on the workload | | 108.3 mW | release-1.1b |
+| LVS | clean | clean | release-1.1b |
+| DRC | clean | 17 density windows over the D-PHY black box (AFil.g2 7, M1Fil.h to M5Fil.h 2 each), nothing else | release-1.1b |
+| signal wiring above Metal5 | none | none (own top-layer check) | release-1.1b layout |
+| coverage | 90% lines and branches | 99.4% lines, 98.8% branches | release-1.1b |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20, none in colsum_store | release-1.1b |
 
 ## Closed
 
@@ -94,7 +107,7 @@ named, recorded under [runs/](runs/). Release 1.0's figures are in
   Liberty models at three corners, netlists with and without physical cells, SPEF at three
   corners, the SDC of both modes and the pad list. `make handoff` writes release 1.1's from the
   ECO's routed database and reads each back with the tool that takes it.
-- In release-1.1 every sign-off check of both levels passes except the three classes below.
+- In release-1.1b every sign-off check of both levels passes except the three classes below.
   Gate-level simulation, equivalence, the RTL match, crossings, the frozen check, LVS, IR drop,
   power, antenna and the planted faults are among those that pass.
 - The project's own checks pass on both layouts, and each fails on its bad input on release
@@ -134,6 +147,10 @@ Not counted by sign-off, or found by reasoning:
   mutant in the patch's new lines. A probe of those lines, one change at a time, failed the bench
   for four changes and passed it for an acknowledge through one flop instead of two, which only
   the crossings check's structure holds ([runs/release_1_1.rst](runs/release_1_1.rst)).
+- Other draws of the mutants check leave more survivors: 24 and 23 of 30 at release 1.0's level
+  with seeds 2 and 3, and 25 and 23 at release 1.1's, on the testbench after release 1.1. None of
+  those left changes a pin in legal use, by our reading of the RTL against the interface
+  specification ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - The mutants check makes no mutant in colsum_store, so the mutant figures say nothing about it,
   although it holds the four column-sum SRAMs and more flops than any other unit (2,824 in the
   synthesis of release-1.0). The sign-off configuration keeps it as written because its gated
