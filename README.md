@@ -16,16 +16,16 @@ southeast region mostly filler. The ECO's 12 cells sit beside the SPI logic, too
 
 ## Release 1.1
 
-Release 1.1 is commit `536db91`. **The chip is not signed off.** It changes only the SPI port:
-with clk_core stopped, release 1.0 let a second SPI access cancel the first, so a host that
-configured the chip before starting the clock lost its writes without notice. Release 1.1
-holds one access until the core acknowledges it, ignores every later one while it is held, and
-shows that decision on spi_miso in cycles 16 to 23 of every frame. With clk_core running every
-access behaves as in release 1.0 (interface specification, Accesses while clk_core is stopped;
-design review, findings 13 and 16 to 30). The change is made as an ECO on release 1.0's routed
-database: a patch to a copy of the RTL and testbench in [eco/](eco/), 12 cells added next to the
-SPI logic, no cell moved, and 43 nets routed again. The frozen check holds ports, pins, outline,
-placement and the clock tree to release 1.0.
+Release 1.1 is commit `536db91`, also tagged `v1.1` where the tag was kept. **The chip is not
+signed off.** It changes only the SPI port: with clk_core stopped, release 1.0 let a second SPI
+access cancel the first, so a host that configured the chip before starting the clock lost its
+writes without notice. Release 1.1 holds one access until the core acknowledges it, ignores every
+later one while it is held, and shows that decision on spi_miso in cycles 16 to 23 of every frame.
+With clk_core running every access behaves as in release 1.0 (interface specification, Accesses
+while clk_core is stopped; design review, findings 13 and 16 to 30). The change is made as an ECO
+on release 1.0's routed database: a patch to a copy of the RTL and testbench in [eco/](eco/), 12
+cells added next to the SPI logic, no cell moved, and 43 nets routed again. The frozen check holds
+ports, pins, outline, placement and the clock tree to release 1.0.
 
 The release run, release-1.1b, is a clean clone of commit `536db91` with an empty build folder,
 `make signoff THREADS=8 SIGNOFF_OPTIONS=--record` then `make handoff`. It rebuilt release 1.0's
