@@ -8,12 +8,12 @@ spi_miso in cycles 16 to 23 of every frame (BERKANE-NLM interface, Accesses whil
 stopped). The change was reviewed from the specification and its plan before any RTL
 (findings 16 to 29), and it is made as an ECO on the routed database of release 1.0.
 
-Release 1.1 is commit ``536db91``. Its release run, release-1.1b, is a clean clone of that
-commit with an empty build folder: ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` then
-``make handoff THREADS=8``. ``make signoff`` built release 1.0's layout, whose routed DEF is bit
-for bit release-1.0's (MD5 ``2d5dc2dffe6bacf4ffbb187ea62c5a16``), then the ECO, then signed off
-both levels, then ran the own checks. It took 211 minutes (12,644 s), longer than release-1.1's 184 because
-mutant draws shared the machine, and ``make handoff`` 26 s.
+Release 1.1 is commit ``536db91``. Its release run, release-1.1b, is a clean clone of that commit
+with an empty build folder: ``make signoff THREADS=8 SIGNOFF_OPTIONS=--record`` then ``make
+handoff THREADS=8``. ``make signoff`` built release 1.0's layout, whose routed DEF is bit for bit
+release-1.0's (MD5 ``2d5dc2dffe6bacf4ffbb187ea62c5a16``), then the ECO, then signed off both
+levels, then ran the own checks. It took 211 minutes (12,644 s), longer than release-1.1's 184
+because mutant draws shared the machine, and ``make handoff`` 26 s.
 
 An earlier clean run, release-1.1 (commit ``91a9bc8``, 11,010 s), gave the same layouts, bit for
 bit, and the same figures, but its testbench lacked one case that commit ``89c4b22`` added
