@@ -53,3 +53,4 @@ seed2-1.1-b3,19da671,mutants,2,,,,,,,,,ECO level --seed 2 on 2 jobs with the new
 seed3-1.0-b3,19da671,mutants,2,,,,,,,,,release level --seed 3 on 2 jobs with the new checks: 23 of 30 and 17 of 20; rdata bit 27 and the read data condition now caught
 seed3-1.1-b3,19da671,mutants,2,,,,,,,,,ECO level --seed 3 on 2 jobs with the new checks: 23 of 30 and 17 of 20; the same as the release level
 release-1.1b,536db91,signoff,2,60309,1357873,-0.225,,-0.169,0,17,62.7,"clean clone of release 1.1 with the testbench of commit 89c4b22; make signoff 12644 s (mutant draws beside it) then make handoff 26 s; both DEFs bit for bit release-1.1's; berkane_eco and berkane SIGNOFF OPEN (28 and 27 passed with --record) on the pending rows only; every report figure equal to release-1.1's; own checks, bad inputs and hand-off read-backs pass"
+ci-8,c21f99a,ci,2,,,,,,,,,"clean-clone make ci passed in 751 s with an empty HOME, both levels' function checks on the testbench with the new checks"
