@@ -63,8 +63,69 @@ def budget(side, data, chain):
                 uncertainty=abs(data["uncertainty"]), slack=data["slack"], endpoint=data["endpoint"])
 
 
+def parse_edges(path, corner):
+    text = open(path).read()
+    edges = {}
+    for edge in ["rise", "fall"]:
+        match = re.search(r"^window edge paths %s at (\S+)$(.*?)^window edge %s %s setup ([-0-9.]+) hold ([-0-9.]+) "
+                          r"sum ([-0-9.]+) ns at (\S+)$" % (edge, corner, edge), text, re.M | re.S)
+        if not match:
+            sys.exit("%s: no complete %s edge section for %s" % (path, edge, corner))
+        pin, paths, setup, hold, total, summary_pin = match.groups()
+        blocks = paths.split("Startpoint: ")[1:]
+        if len(blocks) != 2 or summary_pin != pin:
+            sys.exit("%s: %s edge section does not hold one setup and one hold path to %s" % (path, edge, pin))
+        clock = {}
+        for block, side, kind in zip(blocks, ["setup", "hold"], ["max", "min"]):
+            launch = re.search(r"clock clk_host \((rise|fall) edge\)", block)
+            latency = re.search(r"([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)", block)
+            slack = re.search(r"([-0-9.]+)\s+slack", block)
+            if ("Path Type: " + kind not in block or "Endpoint: " + pin + " " not in block or not launch
+                    or launch.group(1) != edge or not latency or not slack):
+                sys.exit("%s: %s edge %s path is incomplete" % (path, edge, side))
+            clock[side] = float(latency.group(1))
+            if abs(float(slack.group(1)) - float(setup if side == "setup" else hold)) > 0.0005:
+                sys.exit("%s: %s edge %s slack differs from its summary line" % (path, edge, side))
+        # vid_clk is early in setup and late in hold, so its derates take from both slacks.
+        derate = clock["setup"] / 0.95 - clock["setup"] + clock["hold"] - clock["hold"] / 1.05
+        edges[edge] = dict(pin=pin, setup=float(setup), hold=float(hold), floor=float(total), derate=derate)
+    return edges
+
+
+def floor_tables(layouts):
+    widths = [12, 9, 12, 9, 9, 9, 15]
+    titles = ["run", "host edge", "data pin", "setup", "hold", "floor", "vid_clk derate"]
+    rule = "  ".join("=" * width for width in widths)
+    tables = {}
+    for corner in CORNERS:
+        for layout in layouts:
+            label, folder = layout.split("=")
+            tables[corner, label] = parse_edges("%s/window_%s.log" % (folder, corner), corner)
+
+    for corner in CORNERS:
+        print("%s, floor per host edge (ns)" % corner)
+        print()
+        print(rule)
+        print("  ".join("%-*s" % (width, title) for width, title in zip(widths, titles)).rstrip())
+        print(rule)
+        for layout in layouts:
+            label = layout.split("=")[0]
+            edges = tables[corner, label]
+            for edge in ["rise", "fall"]:
+                entry = edges[edge]
+                values = [label, edge, entry["pin"]] + ["%.3f" % entry[key] for key in ["setup", "hold", "floor", "derate"]]
+                print("  ".join("%-*s" % (width, value) for width, value in zip(widths, values)).rstrip())
+        print(rule)
+        print()
+
+
 def main():
     layouts = sys.argv[1:]
+    if layouts[:1] == ["--edges"]:
+        if len(layouts) < 2:
+            sys.exit("usage: window_budget.py --edges LABEL=FLOW_DIR ...")
+        floor_tables(layouts[1:])
+        return
     if not layouts:
         sys.exit("usage: window_budget.py LABEL=FLOW_DIR ...")
     rows = [("data pin", "endpoint"), ("host clock edge", None), ("shared path to", "common_pin"),

@@ -77,3 +77,37 @@ foreach side {max min} {
   }
   puts [format "window %s %s slack %.3f ns at %s" $corner [dict get {max setup min hold} $side] $worst $pin]
 }
+
+# WINDOW PER HOST EDGE
+# Only with WINDOW_EDGES=1, so the default report stays as it was. The pins are timed from
+# clk_host through their DDR mux selects alone, which leaves out the DDR flops' own paths.
+if {[from_env WINDOW_EDGES 0]} {
+  set selects [get_pins *u_video_out*u_ddr_*u_mux/S]
+  foreach edge {rise fall} {
+    set worst ""
+    foreach port $outputs {
+      set slacks {}
+      foreach side {max min} {
+        set path [lindex [find_timing_paths -path_delay $side -${edge}_from [get_clocks clk_host] \
+                            -through $selects -to $port] 0]
+        if {$path eq ""} {
+          error "no $side path from the clk_host $edge edge to [get_full_name $port]"
+        }
+        lappend slacks [get_property $path slack]
+      }
+      set sum [expr {[lindex $slacks 0] + [lindex $slacks 1]}]
+      if {$worst eq "" || $sum < $worst} {
+        set worst $sum
+        set pin [get_full_name $port]
+        set pin_slacks $slacks
+      }
+    }
+    puts "window edge paths $edge at $pin"
+    foreach side {max min} {
+      report_checks -path_delay $side -${edge}_from [get_clocks clk_host] -through $selects \
+        -to [get_ports $pin] -format full_clock_expanded -fields $fields -digits 3
+    }
+    puts [format "window edge %s %s setup %.3f hold %.3f sum %.3f ns at %s" $corner $edge \
+            {*}$pin_slacks $worst $pin]
+  }
+}

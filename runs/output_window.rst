@@ -225,3 +225,63 @@ uncertainty (ns)                              0.050         0.050         0.050 
 slack (ns)                                    0.272         0.321         0.190         0.200       
 ============================================  ============  ============  ============  ============
 
+
+Floor per edge
+--------------
+
+The budgets above take the worst setup and the worst hold of the window, which fall on different
+clk_host edges and here on different pins. Centering moves vid_clk's edge, so it can only trade
+the setup and hold of one edge against each other. At one clk_host edge and one pin, a delay d
+added to the path that places vid_clk's edge raises the setup slack by 0.95 d and lowers the
+hold slack by 1.05 d. The sum of the two slacks therefore moves by only -0.10 d, the derate on
+the added delay, and no placing of that edge can bring both slacks to zero or above where the
+sum is negative. Exactly, both can reach zero only if setup / 0.95 + hold / 1.05 is at least
+zero, which has the sign of the sum in every row below. Because vid_clk's rising edge comes from
+clk_host's rising edge and its falling edge from the falling one, a duty-cycle correction on
+vid_clk's select can place the two edges apart, and it can close the window only where the floor
+of each edge is at least zero.
+
+We timed release 1.0's layout in run window-floor-1.0. It is the routed database that run
+release-1.1b rebuilt from its clean clone, timed with ``make window-report WINDOW_EDGES=1`` at the
+three corners and read with ``flow/window_budget.py --edges``. The worst slacks of its default
+report equal run vw3's in the first table (-0.220 / -0.162 ns at slow, -0.195 / +0.045 ns at
+typical, -0.136 / +0.200 ns at fast). Its per-edge lines at the slow corner read::
+
+   window edge slow_1p08V_125C rise setup 0.030 hold -0.158 sum -0.128 ns at vid_data[10]
+   window edge slow_1p08V_125C fall setup -0.212 hold -0.103 sum -0.314 ns at vid_data[10]
+
+For each clk_host edge the report times every video pin from that edge through its DDR mux
+select, and the floor is the setup slack plus the hold slack of the pin whose sum is lowest.
+The vid_clk derate column is what the 5% derates on vid_clk's network delay take from that sum,
+with the delay early in setup and late in hold.
+
+.. table:: Floor per clk_host edge, run window-floor-1.0 (ns, flow extraction)
+
+   ===============  =========  ============  =======  =======  =======  ==============
+   corner           host edge  data pin      setup    hold     floor    vid_clk derate
+   ===============  =========  ============  =======  =======  =======  ==============
+   slow_1p08V_125C  rise       vid_data[10]  +0.030   -0.158   -0.128   0.620
+   slow_1p08V_125C  fall       vid_data[10]  -0.212   -0.103   -0.314   0.674
+   typ_1p20V_25C    rise       vid_data[10]  +0.171   +0.050   +0.221   0.387
+   typ_1p20V_25C    fall       vid_data[10]  -0.189   +0.308   +0.120   0.400
+   fast_1p32V_m40C  rise       vid_data[10]  +0.240   +0.205   +0.445   0.271
+   fast_1p32V_m40C  fall       vid_data[10]  -0.131   +0.524   +0.393   0.265
+   ===============  =========  ============  =======  =======  =======  ==============
+
+The floor is below zero at the slow corner on both edges, by 0.128 ns on the rising edge and by
+0.314 ns on the falling one. No centering can close the window, whether it moves both of
+vid_clk's edges together or corrects its duty cycle. At typical and fast both floors are
+positive, so a duty-cycle correction could close those two corners, but not the slow one. The
+centering delay of run vw2 already costs 0.03 ns of each slow floor, and every further delay on
+vid_clk's select costs a tenth of itself. Note that all pins share vid_clk's edge, so the worst
+setup and the worst hold of one edge over all pins can only give a lower floor than the single
+pin's in the table.
+
+The script stops with exit 1 where a report is incomplete. On a copy of the slow report cut off
+inside its falling-edge section it printed ``no complete fall edge section for
+slow_1p08V_125C`` and no table.
+
+Two things were not checked. The figures are the flow's extraction, not the sign-off's, which
+read within 7 ps of the flow at the worst setup and hold. The per-edge paths are timed from
+clk_host through the DDR mux selects only, so they leave out the DDR flops' own paths, which
+are held to the next vid_clk edge.
