@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include berkane3/berkane3.mk
 
 SIGNOFF = signoff run signoff/berkane.toml
 SIGNOFF_OUT = build/signoff
@@ -37,25 +38,38 @@ function:
 early: $(FLOW_DIR)/place.def
 	$(SIGNOFF) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off of both levels: release 1.0's layout from a clean checkout to GDS, the ECO of
-# release 1.1 on that routed database, the sign-off command on each level, then the project's own
-# checks on each layout, whose pad check reads its level's current map. Every check runs even
-# where an earlier one fails; the target fails if any did. The two levels' runs go one after the
-# other, release 1.1's first, because a run holds about 27 GB while its DRC starts. With --record
-# each run renews its own level's rows of runs/signoff.csv.
-SIGNOFF_LEVELS = berkane_eco berkane
-signoff_level = $(if $(filter berkane,$(1)),$(SIGNOFF),$(SIGNOFF_ECO)) -j 12 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
+# The whole sign-off of the three levels: release 1.0's layout from a clean checkout to GDS, the
+# ECO of release 1.1 on that routed database and the derivative's own layout, the flows side by
+# side, then the sign-off command on each level, then the project's own checks on each layout,
+# whose pad check reads its level's current map. Every check runs even where an earlier one
+# fails; the target fails if any did. The levels' runs go one after the other, because a run holds
+# about 27 GB while its DRC starts. With --record each run renews its own level's rows of
+# runs/signoff.csv.
+SIGNOFF_LEVELS = berkane3 berkane_eco berkane
+signoff_command = $(if $(filter berkane,$(1)),$(SIGNOFF),$(if $(filter berkane_eco,$(1)),$(SIGNOFF_ECO),$(SIGNOFF_B3)))
+signoff_level = $(call signoff_command,$(1)) -j 12 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
 	> $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).exit
 
-signoff: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png $(SYNTH_NETLIST) $(ECO_NETLIST) eco-layout
+.PHONY: layouts release-layouts
+layouts:
+	$(MAKE) -j 2 release-layouts b3-layout
+
+release-layouts: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png $(SYNTH_NETLIST) $(ECO_NETLIST) eco-layout
+
+signoff: layouts
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_LEVELS:%=$(SIGNOFF_OUT)/%.exit)
 	for level in $(SIGNOFF_LEVELS); do \
-		if [ $$level = berkane ]; then $(call signoff_level,berkane); else $(call signoff_level,berkane_eco); fi; \
+		case $$level in \
+			berkane) $(call signoff_level,berkane);; \
+			berkane_eco) $(call signoff_level,berkane_eco);; \
+			berkane3) $(call signoff_level,berkane3);; \
+		esac; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$$level.log; done
 	$(MAKE) -k checks checks-bad; echo $$? > $(SIGNOFF_OUT)/checks.exit
 	$(MAKE) -k eco-checks; echo $$? > $(SIGNOFF_OUT)/eco_checks.exit
-	for result in $(SIGNOFF_LEVELS) checks eco_checks; do [ "$$(cat $(SIGNOFF_OUT)/$$result.exit)" = 0 ] || exit 1; done
+	$(MAKE) -k b3-checks b3-checks-bad; echo $$? > $(SIGNOFF_OUT)/b3_checks.exit
+	for result in $(SIGNOFF_LEVELS) checks eco_checks b3_checks; do [ "$$(cat $(SIGNOFF_OUT)/$$result.exit)" = 0 ] || exit 1; done
 
 # HAND-OFF
 # The views of the routed chip for its users, each written from the flow's final database and read
@@ -143,7 +157,22 @@ handoff-check-bad: handoff-views
 	$(call handoff_must_fail,$(call gds_check,$(HANDOFF_BAD_DIR)/berkane_chip.gds,gds_bad),GDS,gds_bad,RM_IHPSG13_1P_512x64_c2_bm_bist 11 of 12)
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check function function-eco ddr-order-check place floorplan-check floorplan-check-bad equiv-place early
+# The levels run side by side, each in a make of its own that takes its steps in order.
+.PHONY: ci-release ci-eco ci-b3
+CI_RELEASE = model-test cases-check function ddr-order-check place floorplan-check floorplan-check-bad equiv-place early
+CI_B3 = function-berkane3 b3-early b3-equiv-place
+
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-release ci-eco ci-b3
+
+ci-release:
+	$(MAKE) -j 1 $(CI_RELEASE)
+
+ci-eco:
+	$(MAKE) function-eco
+
+ci-b3:
+	$(MAKE) -j 1 $(CI_B3)
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/cases

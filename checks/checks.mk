@@ -33,13 +33,24 @@ scan-check: $(LAYOUT_DB)
 		if [ $$status -ne 0 ] || ! grep -q '^scan shift: passed' $(CHECK_DIR)/scan_shift.log; then \
 		echo "scan shift failed, see $(CHECK_DIR)/scan_shift.log"; exit 1; fi
 
-# One chain link cut: the first scan flop of the netlist takes its scan input from a constant.
-# Tracing must refuse the copy, and the shift run with the intact lengths must find the break.
+# One chain link cut: the first chained scan flop of the netlist takes its scan input from a
+# constant. Tracing must refuse the copy, and the shift run with the intact lengths must find the
+# break. Where the layout has spare flops, tracing must also refuse a copy whose first spare flop
+# has its scan enable tied high.
 scan-check-bad: $(LAYOUT_DB)
 	$(call write_netlist,$(CHECK_DIR)/scan_netlist.v)
 	python3 checks/scan_chains.py $(CHECK_DIR)/scan_netlist.v $(CHECK_DIR)/scan_chains.args
-	awk '!cut && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); cut = 1 } { print }' \
+	awk '/^ sg13g2_/ { inst = $$2 } !cut && inst !~ /^spare_/ && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); cut = 1 } { print }' \
 		$(CHECK_DIR)/scan_netlist.v > $(CHECK_DIR)/scan_netlist_cut.v
+	if grep -q '^ sg13g2_sdf[a-z]*_[0-9] spare_' $(CHECK_DIR)/scan_netlist.v; then \
+		awk '/^ sg13g2_/ { inst = $$2 } !done && inst ~ /^spare_/ && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b1)"); done = 1; spare = inst } \
+			{ print } END { print spare > "$(CHECK_DIR)/scan_netlist_spare.v.inst" }' \
+			$(CHECK_DIR)/scan_netlist.v > $(CHECK_DIR)/scan_netlist_spare.v; \
+		if python3 checks/scan_chains.py $(CHECK_DIR)/scan_netlist_spare.v $(CHECK_DIR)/scan_chains_spare.args \
+			> $(CHECK_DIR)/scan_chains_spare.log; then echo "chain tracing passed a spare flop on scan enable"; exit 1; fi; \
+		grep '^FAIL' $(CHECK_DIR)/scan_chains_spare.log; \
+		grep -q -F "FAIL  spare flop $$(cat $(CHECK_DIR)/scan_netlist_spare.v.inst): SCE is not tied low" \
+			$(CHECK_DIR)/scan_chains_spare.log || exit 1; fi
 	if python3 checks/scan_chains.py $(CHECK_DIR)/scan_netlist_cut.v $(CHECK_DIR)/scan_chains_cut.args; then \
 		echo "chain tracing passed a cut chain"; exit 1; fi
 	if $(call scan_shift,$(CHECK_DIR)/scan_netlist_cut.v,$(CHECK_DIR)/scan_chains.args,$(CHECK_DIR)/scan_shift_bad.log); then \

@@ -495,11 +495,35 @@ proc clock_source {inst} {
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set scan_out_pad([pad_of "scan_out\[$chain\]"]) $chain
 }
+# Spare flops are counted apart, and their scan data and enable must come from a tie-low cell.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
-    incr scan_flops
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
   }
+  if {![string match spare_* [$inst getName]]} {
+    incr scan_flops
+    continue
+  }
+  incr spare_flops
+  foreach pin {SCD SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "L_LO"} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      fail "spare flop [$inst getName] has $pin not tied low"
+    }
+  }
+}
+if {$spare_flops > 0} {
+  pass "$spare_flops spare flops out of the chains"
 }
 set chained 0
 set lengths {}
@@ -594,7 +618,8 @@ set reached 0
 if {$enable ne "NULL"} {
   foreach item [sinks_of $enable] {
     lassign $item iterm inversions
-    if {[[$iterm getMTerm] getName] eq "SCE" && [[$iterm getInst] findITerm SCD] ne "NULL" && $inversions % 2 == 0} {
+    if {[[$iterm getMTerm] getName] eq "SCE" && [[$iterm getInst] findITerm SCD] ne "NULL" && $inversions % 2 == 0 \
+        && ![string match spare_* [[$iterm getInst] getName]]} {
       incr reached
     }
   }

@@ -77,7 +77,19 @@ def main():
     except OSError as error:
         print(f"FAIL  cannot read the netlist: {error}")
         return 1
-    scan_flops = sum(1 for master, pins in cells.values() if "SCD" in pins)
+    scan_flops = sum(1 for name, (master, pins) in cells.items() if "SCD" in pins and not name.startswith("spare_"))
+
+    # Spare flops stay out of the chains, with scan data and enable tied low.
+    spares = [name for name, (master, pins) in cells.items() if "SCD" in pins and name.startswith("spare_")]
+    spare_failed = False
+    for name in spares:
+        for pin in ("SCD", "SCE"):
+            source = driver.get(cells[name][1].get(pin))
+            if source is None or source[1] != "L_LO":
+                print(f"FAIL  spare flop {name}: {pin} is not tied low")
+                spare_failed = True
+    if spares and not spare_failed:
+        print(f"spare flops: {len(spares)}, out of the chains with SCD and SCE tied low")
     lines = []
     total = 0
     failed = False
@@ -95,7 +107,7 @@ def main():
     if not failed and total != scan_flops:
         print(f"FAIL  the chains hold {total} of {scan_flops} scan flops")
         failed = True
-    if failed:
+    if failed or spare_failed:
         return 1
     with open(args.plusargs, "w") as output:
         output.write("\n".join(lines) + "\n")

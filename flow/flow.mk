@@ -8,7 +8,9 @@ FLOW_HOOKS ?=
 OPENROAD ?= openroad
 export FLOW_DIR NETLIST DPHY_LEF DPHY_LIB DPHY_FAST_LIB SDC FLOW_HOOKS
 
-FLOW_SETTINGS = flow/settings.tcl
+FLOW_VARIANT ?=
+export FLOW_VARIANT
+FLOW_SETTINGS = flow/settings.tcl $(FLOW_VARIANT)
 
 .PHONY: window-report floorplan macros scan_swap pdn global_place scan_stitch place cts route eco gds picture chip-picture floorplan-check floorplan-check-bad
 
@@ -43,7 +45,7 @@ $(FLOW_DIR)/scan_swap.odb: flow/scan_swap.tcl $(FLOW_DIR)/macros.odb
 $(FLOW_DIR)/pdn.odb: flow/pdn.tcl $(FLOW_DIR)/scan_swap.odb
 	$(call stage,pdn)
 
-$(FLOW_DIR)/global_place.odb: flow/global_place.tcl $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/global_place.odb: flow/global_place.tcl flow/spare_cells.tcl $(FLOW_DIR)/pdn.odb
 	$(call stage,global_place)
 
 $(FLOW_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/global_place.odb

@@ -10,4 +10,9 @@ set_routing_layers -signal $signal_layers
 # the chains are stitched.
 global_placement -density $placement_density -routability_driven
 
+# A derivative's spare cells go where the placed logic is dense.
+if {$spare_group_count > 0} {
+  source [file dirname [info script]]/spare_cells.tcl
+}
+
 write_stage global_place

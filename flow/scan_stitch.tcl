@@ -59,7 +59,7 @@ proc trace_clock {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_domain $inst]

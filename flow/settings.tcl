@@ -239,6 +239,14 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 1.1                   ;# sign-off's maximum-RC extraction reads long nets up to 0.9 ns slower
 set eco_hold_margin 0.1
 
+# DERIVATIVE
+# A derivative's own settings file, named in FLOW_VARIANT, changes only what differs from the
+# release's settings above.
+set spare_group_count 0
+if {[from_env FLOW_VARIANT ""] ne ""} {
+  source $::env(FLOW_VARIANT)
+}
+
 # TOOL OPTIONS
 # Options that only the installed tools know are added from a hook file, which the make include
 # names in FLOW_HOOKS. Without it the stages run on OpenROAD's own options.

@@ -1,0 +1,81 @@
+# THREE-LANE DERIVATIVE (level berkane3)
+# Release 1.1's function at three lanes: a copy of the RTL and testbench with the held-access
+# patch, and the lane count as the top's default, since the sign-off bench may not override a
+# parameter. The layout is a full flow in its own folder, run by a make of its own on the
+# release's stage rules with the derivative's settings file on top of the release's.
+B3_DIR ?= build/berkane3
+B3_LANES = 3
+B3_SRC = $(B3_DIR)/src
+B3_PATCHES = eco/spi_held_access.patch berkane3/lanes.patch
+B3_DESIGN = $(B3_DIR)/design.json
+B3_SYNTH_DIR = $(B3_DIR)/synth
+B3_NETLIST = $(B3_SYNTH_DIR)/berkane_chip.v
+B3_FLOW_DIR = $(B3_DIR)/flow
+B3_CHECK_DIR = $(B3_DIR)/checks
+B3_SETTINGS = flow/berkane3.tcl
+SIGNOFF_B3 = signoff run signoff/berkane3.toml
+
+.PHONY: b3-src b3-synth b3-place b3-layout b3-early b3-equiv-place b3-checks b3-checks-bad b3-ddr-order-check function-berkane3
+
+# PATCHED SOURCES
+b3-src: $(B3_DESIGN)
+
+$(B3_DESIGN): $(B3_PATCHES) eco/design_copy.py design.json $(wildcard rtl/*.v) $(wildcard tb/*.sv) tb/bench.f
+	rm -rf $(B3_SRC)
+	mkdir -p $(B3_SRC)
+	cp -r rtl tb $(B3_SRC)/
+	for patch in $(B3_PATCHES); do patch -s -d $(B3_SRC) -p1 < $$patch || exit 1; done
+	python3 eco/design_copy.py design.json $(B3_SRC) > $@
+	mkdir -p $(B3_DIR)/faults
+	for fault in tests/faults/*.patch; do \
+		sed -E 's#^(---|\+\+\+) ([ab])/(rtl|tb)/#\1 \2/$(B3_SRC)/\3/#' $$fault > $(B3_DIR)/faults/$$(basename $$fault); done
+
+# SYNTHESIS
+b3-synth: $(B3_NETLIST)
+
+$(B3_NETLIST): $(B3_DESIGN) constraints/berkane_func.sdc tools/synth.tcl \
+		views/dphy_rx/dphy_rx_slow_1p08V_125C.lib views/dphy_rx/dphy_rx.lef
+	mkdir -p $(B3_SYNTH_DIR)
+	LANES=$(B3_LANES) THREADS=$(THREADS) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(B3_SYNTH_DIR) \
+		SYNTH_STAGES=$(B3_SYNTH_DIR)/stages RTL_FILES="$$(ls $(B3_SRC)/rtl/*.v | sort)" \
+		$(SYNTH) tools/synth.tcl > $(B3_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(B3_SYNTH_DIR)/synth.log; exit 1)
+
+# LAYOUT
+b3_make = $(MAKE) -o $(B3_NETLIST) FLOW_DIR=$(B3_FLOW_DIR) NETLIST=$(B3_NETLIST) FLOW_VARIANT=$(B3_SETTINGS) \
+	LANES=$(B3_LANES) SYNTH_DIR=$(B3_SYNTH_DIR) RTL_FILES="$$(ls $(B3_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+
+b3-place: $(B3_NETLIST)
+	$(b3_make) $(B3_FLOW_DIR)/place.odb
+
+b3-layout: $(B3_NETLIST)
+	$(b3_make) $(B3_FLOW_DIR)/berkane_chip.gds $(B3_FLOW_DIR)/chip.png
+
+b3-early: $(B3_NETLIST)
+	$(b3_make) $(B3_FLOW_DIR)/place.odb
+	$(SIGNOFF_B3) --early $(B3_FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early_b3
+
+# The placed netlist, spare cells and scan included, against the derivative's RTL at three lanes.
+b3-equiv-place: $(B3_NETLIST)
+	$(b3_make) equiv-place
+
+# SIGN-OFF OF THE FUNCTION
+function-berkane3: $(B3_DESIGN)
+	$(SIGNOFF_B3) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_berkane3
+
+# OWN CHECKS ON THE DERIVATIVE'S LAYOUT
+# The release's checks on the derivative's database, its sign-off run's current map and the
+# derivative's RTL and testbench, with the floorplan check held to the derivative's outline.
+B3_CHECKS = floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check
+b3_check_make = $(b3_make) -o $(B3_FLOW_DIR)/eco.odb -o $(B3_FLOW_DIR)/place.odb CHECK_DIR=$(B3_CHECK_DIR) \
+	LAYOUT_DB=$(B3_FLOW_DIR)/eco.odb CLOCK_DB=$(B3_FLOW_DIR)/eco.odb IR_DIR=$(SIGNOFF_OUT)/berkane3/ir \
+	CHECK_RTL="$$(ls $(B3_SRC)/rtl/*.v | sort | tr "\n" " ")" CHECK_BENCH=$(B3_SRC)/tb/berkane_tb.sv
+
+b3-checks: $(B3_DESIGN)
+	$(b3_check_make) -k $(B3_CHECKS)
+
+b3-checks-bad: $(B3_DESIGN)
+	$(b3_check_make) -k checks-bad
+
+# The faults plant their bug in the copy itself, so this check takes the copy as it stands.
+b3-ddr-order-check:
+	$(b3_check_make) ddr-order-check
