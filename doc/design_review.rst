@@ -7,7 +7,10 @@ A second reading of the plan, again from the requirements and the plan alone, ad
 findings 10 to 12. Findings 13 to 15 come from the three mutants that survived the testbench in
 run signoff-4. Findings 16 to 29 come from a review of release 1.1's SPI held-access change,
 made before its RTL from the interface specification and the change's plan alone, and finding
-30 from a mutant that survived the testbench at release 1.1's level. Every row gives the failing case, its severity, the fix that the design
+30 from a mutant that survived the testbench at release 1.1's level. Findings 31 to 35 come
+from a review of the three-lane derivative (level berkane3) from the requirements, the plan and
+its derivative section, the RTL and the first synthesis at three lanes, made before its layout.
+Every row gives the failing case, its severity, the fix that the design
 carries or the reason for none, and the test or run of this project that covers it.
 
 .. list-table::
@@ -298,3 +301,47 @@ carries or the reason for none, and the test or run of this project that covers 
        receiver is enabled, and the input FIFO hands the words to the core domain through
        Gray pointers, so the core sees the same words with a latency that moves by half a
        byte clock, which no pin defines. Release 1.0's draw did not hold this mutant.
+   * - 31
+     - The derivative's cell ceiling is 134,000, twice an estimate of 67,000 that is itself a
+       count from synthesis. The requirements give about 31,000 cells for the chip at the
+       plan's three lanes, and level berkane holds twice that, 62,000. The first synthesis at
+       three lanes has 66,158 cells, which is over 62,000 before placement, and the frozen RTL
+       cannot be reworked in the derivative.
+     - moderate
+     - None in the design. The derivative is judged against its own ceiling, and its size
+       against twice the requirements' estimate is listed as an open item with the placed
+       count.
+     - the pending item berkane3-cells-over-estimate; the sign-off cell count at level berkane3
+   * - 32
+     - The spare flops are scan flops (sg13g2_sdfrbpq_1) on no chain. The project's scan
+       checks required the chains to hold every scan flop, so the derivative's layout failed
+       them with 11,830 of 11,894 chained.
+     - moderate
+     - The layout leaves spare flops (instances spare_*) out of the chains, and both scan
+       checks count them apart and require their SCD and SCE to come from a tie-low cell.
+     - scan-check and floorplan-check on the berkane3 layout; scan-check-bad, whose copy with
+       a spare flop's SCE tied high must fail
+   * - 33
+     - The spare cells have no counterpart in the RTL, and their 64 flops could meet the
+       equivalence check's register pairing only in the full sign-off run.
+     - moderate
+     - The spares are added at global placement, before the placed netlist that CI proves
+       against the RTL, under one instance prefix.
+     - CI's equivalence check of the berkane3 placed netlist; the sign-off logic check at
+       level berkane3
+   * - 34
+     - A spare group has 18 input pins. One tie-low and one tie-high cell a group would put up
+       to 17 loads on a tie net, against the kit's fanout of 8.
+     - minor
+     - Three tie-low cells a group, each with at most 8 loads (the four NAND2 and NOR2, then
+       the inverter, MUX2 and buffer, then the flop's five pins, reset held low).
+     - sign-off fanout check at level berkane3
+   * - 35
+     - A core height of 2384 um was taken to give 52% over the L, but the rows snap it to
+       whole 3.78 um rows, and the starting utilization of the synthesized cells comes out
+       below 52%.
+     - minor
+     - None needed. The floorplan has 629 rows (2377.62 um) and an L of 5.715 mm2, so the
+       synthesized cells and SRAMs fill 51.8%, and 52.0% with the spare cells that the outline
+       was sized for. Both lie inside the plan's tolerance of 2%.
+     - floorplan-check on the berkane3 layout

@@ -664,6 +664,65 @@ keep their size, so the cell area sets the channel heights. Each further 0.1 mm2
 adds 0.1 / 0.52 = 0.19 mm2 of L, about 69 um of core height. Placement adds buffers and resizes
 cells, and the placed design fills 56.3% of the L.
 
+
+Three-lane derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative (level berkane3) runs release 1.1's function at LANES = 3. Its floorplan keeps
+release 1.0's arrangement and grows the core box in height only, by the rule of the Utilization
+subsection. Its settings file (flow/berkane3.tcl) holds only what differs from the release's.
+
+The first synthesis at three lanes (run berkane3-synth-1) gives 66,158 cells, 11,830 of them flops, and
+1.160 mm2 of standard cells, 0.082 mm2 more than release 1.1's. The spare cells below add
+0.009 mm2. The L is sized for both:
+
+* L = (1.160 + 0.009 + 1.801) / 0.52 = 5.71 mm2
+* core box = L + PHY and keep-out = 5.71 + 0.942 = 6.65 mm2
+* core height = 6.65 mm2 / 2799.84 um = 2377 um, set as 2384 um
+* die = (2800 + 720) x (2384 + 720) = 3520 x 3104 um
+
+The rows snap the core box to 2799.84 x 2377.62 um (629 rows), which gives an L of
+2799.84 x 2377.62 - 1265 x 745 = 6.657 - 0.942 = 5.715 mm2. The synthesized cells and SRAMs fill
+(1.160 + 1.801) / 5.715 = 51.8% of it, and 52.0% with the spare cells.
+
+The strips, channel 1 and the east column keep their sizes, because the third lane, its
+column sums and the wider lane channel stand in channel 2. The 68 um of extra height therefore
+go to channel 2, set to 652 um, which comes to 650 um between rows 3 and 4 and leaves 40.3 um
+between row 4 and the PHY, as in release 1.0. The 17 pads of each edge spread over the longer
+east and west edges with wider gaps, and the north and south edges are unchanged.
+
+======================  =================  =================
+figure                  release 1.0        derivative
+======================  =================  =================
+die, um                 3520 x 3033        3520 x 3104
+core box (snapped), um  2799.84 x 2309.58  2799.84 x 2377.62
+rows                    611                629
+channel 2, um           558                650
+L, mm2                  5.524              5.715
+standard cells, mm2     1.076              1.160
+starting utilization    52.1%              51.8%
+======================  =================  =================
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 had to be placed and routed again where it changed, because release 1.0 carries no
+spare cells. The derivative carries 64 groups for fixes made in metal alone. Each group holds
+two NAND2, two NOR2, an inverter, a MUX2, a buffer and a scan flop (sg13g2_sdfrbpq_1), with
+three tie-low cells of at most 8 loads each. The flop is held in reset with its clock, data and
+scan pins low, and no output is connected. A group is 11 cells, so the spares are 704 cells and
+9,290 um2, 0.8% of the standard-cell area. Release 1.1's change took 12 cells, four of them
+flops, next to the SPI slave. In the derivative's layout the 64 groups stand in 50 of the 101
+bins of 200 um that hold cells.
+
+The groups are placed after the first global placement. The core is cut into 200 um bins, each
+bin gets groups in proportion to its placed standard-cell area, and a bin's groups stand at its
+centre of cell area, 24 um apart, before legalization. The cells are named spare_*, marked
+do-not-touch so that repair leaves them, and listed as inserted in the layout in the sign-off
+configuration. They stay out of the scan chains, and the project's scan checks require their
+scan data and enable to come from a tie-low cell. Every figure of the derivative counts them
+apart from the function's cells.
+
 Power
 -----
 
