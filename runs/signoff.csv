@@ -17,6 +17,22 @@ berkane,setup_slack_ns,-0.225485
 berkane,synth_cells,60101
 berkane,timed_endpoints,55461
 berkane,wire_length_um,5.63569e+06
+berkane3,bench_lanes,3
+berkane3,bench_pixel_cycles,9
+berkane3,cell_area_um2,1.4766e+06
+berkane3,core_area_um2,6.65696e+06
+berkane3,die_area_um2,1.09261e+07
+berkane3,excepted_endpoints,35309
+berkane3,exceptions,39
+berkane3,hold_slack_ns,-0.188897
+berkane3,max_delays_ns,8
+berkane3,multicycles,3
+berkane3,period_ns,8.695
+berkane3,power_mw,132.352
+berkane3,setup_slack_ns,-0.234975
+berkane3,synth_cells,66121
+berkane3,timed_endpoints,58222
+berkane3,wire_length_um,6.24911e+06
 berkane_eco,bench_lanes,2
 berkane_eco,bench_pixel_cycles,13
 berkane_eco,cell_area_um2,1.35787e+06
