@@ -54,3 +54,15 @@ seed3-1.0-b3,19da671,mutants,2,,,,,,,,,release level --seed 3 on 2 jobs with the
 seed3-1.1-b3,19da671,mutants,2,,,,,,,,,ECO level --seed 3 on 2 jobs with the new checks: 23 of 30 and 17 of 20; the same as the release level
 release-1.1b,536db91,signoff,2,60309,1357873,-0.225,,-0.169,0,17,62.7,"clean clone of release 1.1 with the testbench of commit 89c4b22; make signoff 12644 s (mutant draws beside it) then make handoff 26 s; both DEFs bit for bit release-1.1's; berkane_eco and berkane SIGNOFF OPEN (28 and 27 passed with --record) on the pending rows only; every report figure equal to release-1.1's; own checks, bad inputs and hand-off read-backs pass"
 ci-8,c21f99a,ci,2,,,,,,,,,"clean-clone make ci passed in 751 s with an empty HOME, both levels' function checks on the testbench with the new checks"
+window-floor-1.0,668bc87,timing,2,,,,,,,,,"release 1.0's layout from the release-1.1b clean clone, make window-report WINDOW_EDGES=1 at three corners and flow/window_budget.py --edges: setup plus hold per clk_host edge -0.128 ns rising and -0.314 ns falling at slow, +0.221 and +0.120 at typical, +0.445 and +0.393 at fast; no centering or duty-cycle correction of vid_clk closes the window"
+bound-2,668bc87,sim,2,,,,,,,,,"the simulator on the RTL with the testbench unchanged, test=borders: BENCH PASS with the read-to-accumulator assertion (8 core cycles) silent"
+bound-3,668bc87,sim,3,,,,,,,,,"the simulator on the derivative's copy at LANES 3, test=borders: BENCH PASS with the read-to-accumulator assertion silent"
+berkane3-synth-1,ab919f0,synth,3,66158,1159899,,,,,,,"derivative's first synthesis (make b3-synth, 9 s): 11830 flops; estimate meets 8.695 ns by 0.04 ns; outline derived from it at 52% over the L"
+berkane3-place-1,ab919f0,place,3,,1418349,0.538,,,,,56.3,"make b3-place on 8 threads, 20 s: 64 spare groups of 11 cells (9290 um2) in 50 of 101 bins; clk_core worst +0.538 ns at slow with ideal clocks (the output domain's reset tree); clk_byte -0.086 ns with ideal clocks; utilization over the L 51.8% at the start and 56.3% placed"
+berkane3-equiv-1,ab919f0,equiv,3,,,,,,,,,"placed netlist with scan and spare cells against the derivative's RTL at LANES 3: EQUIVALENT with scan_en held at 0"
+berkane3-early-1,ab919f0,signoff --early,3,,,,,,,,,"sign-off's early check of the placed derivative: lock sdc exceptions constrained pass"
+berkane3-route-1,ab919f0,route,3,,,-0.217,-2.928,-0.169,0,0,,"make b3-layout on 8 threads, 11 min 23 s with the GDS: every path meets at the flow's extraction except the video pins; 0 router and 0 antenna violations after the ECO stage"
+release-rebuild-1,ab919f0,route,2,,,,,,,,,"release 1.0's flow with the derivative's changes to the scripts, from release-1.1b's netlist in a fresh folder: placed and routed DEFs have release-1.1b's MD5 (routed 2d5dc2df...)"
+berkane3-signoff-1,ab919f0,signoff,3,66121,1476602,-0.235,,-0.189,0,18,62.7,"signoff run signoff/berkane3.toml -j 11, 115 min: SIGNOFF FAIL with 27 passed; failed slack (video window), routing top_layer, drc (17 PHY windows and Metal2 at (800,800) 24.87%), record (no row yet); pixel_cycles 9, 12.78 Mpixel/s; core setup +1.073 ns slow; IR 1.50% VDD; 132.4 mW; LVS clean; mutants 28 of 30 and 19 of 20; faults 7 of 7; 82145 placed cells with 704 spare"
+berkane3-checks-1,ab919f0,checks,3,,,,,,,,,"make b3-checks and b3-checks-bad on the berkane3-route-1 layout: floorplan, scan shift (4 chains, 0 wrong, spare flops apart), reset, DDR order, byte clock 1.380 to 1.530 ns, pad current 29.1 mA worst, top layer; every bad input fails"
+ci-9,16e0638,ci,2,,,,,,,,,"clean-clone make ci with the three levels side by side passed in 615 s with an empty HOME, while berkane3-signoff-1 ran"

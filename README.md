@@ -7,6 +7,7 @@ the host on a DDR port with a forwarded clock. Twelve 512 x 64 SRAMs hold eight 
 four column-sum stores, and the D-PHY receiver is a black box in the southwest corner of an
 L-shaped core inside a 68-pad ring. The chip is signed off flat: release 1.0 as the level
 `berkane`, and release 1.1, an ECO on release 1.0's routed database, as the level `berkane_eco`.
+A derivative at three lanes, the level `berkane3`, is open work (Three-lane derivative, below).
 
 <img src="runs/chip.png" width="400" alt="routed chip of release 1.1">
 
@@ -63,6 +64,42 @@ The rest change no pin in legal use, for the reasons given in
 on the new testbench (runs function-b3 and function-eco3), and over the draws of seeds 1 to 3
 each level now catches 76 of 90. The RTL, the netlists and the layout are release 1.1's.
 
+## Three-lane derivative (open work)
+
+The level `berkane3` is release 1.1's function at the plan's three lanes: 9 core cycles a pixel,
+12.78 Mpixel/s at 115 MHz. It is built from the same RTL and testbench, with release 1.1's patch
+and the lane count as the top's default applied to a copy (`make b3-src`), and laid out by the
+release's flow scripts with a settings file of its own ([flow/berkane3.tcl](flow/berkane3.tcl))
+that holds only the outline, channel 2 and the spare cells. **It is not signed off.** Its first
+full pass, run berkane3-signoff-1, is recorded in
+[runs/berkane3_first_pass.rst](runs/berkane3_first_pass.rst).
+
+<img src="runs/berkane3_chip.png" width="400" alt="routed chip of the three-lane derivative">
+
+*The routed derivative (run berkane3-route-1): release 1.0's arrangement in a die 71 um taller,
+channel 2 at 650 um.*
+
+Run berkane3-signoff-1, the whole sign-off run on that layout, ends **SIGNOFF FAIL** with 27
+checks passed. Bench, coverage, mutants (28 of 30, 19 of 20), gate-level simulation,
+equivalence, LVS, IR drop, power and the planted faults pass. It fails on the video output
+window and the two `tool:` items of the releases, on one Metal2 density window of its own
+(24.87% against 25%, reachable with denser fill), and on the missing record row, which run
+berkane3-record-1 then wrote. Each stands in [signoff/pending](signoff/pending) under
+`berkane3`. The project's own checks pass on its layout, and each fails on its bad input.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lanes, cycles a pixel | 3, (cycles - 1) x 3 <= 24 | 3 lanes, 9 cycles, (9 - 1) x 3 = 24 | berkane3-signoff-1 bench, test=workload |
+| pixel rate | >= 12.77 Mpixel/s | 12.78 Mpixel/s | berkane3-signoff-1 |
+| column-sum read to the candidate's weighted taps at the accumulators | at most 8 core cycles | 8 cycles, held by the RTL assertion in every bench run | berkane3-signoff-1 bench |
+| cells | at most 134,000 | 66,121 synthesized; 82,145 placed, 704 of them spare cells (over twice the requirements' estimate, an open item) | berkane3-signoff-1 |
+| starting utilization over the L | 52% | 51.8% (2.961 of 5.715 mm2), 52.0% with the spare cells | own floorplan check |
+| spare cells | | 64 groups, 704 cells, 9,290 um2 | berkane3-route-1 |
+| core clock, slow corner | setup slack >= 0 at 8.695 ns | +1.073 ns | berkane3-signoff-1 |
+| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.235, -0.203, -0.140 ns (slow, typical, fast), hold -0.189 ns (slow) | berkane3-signoff-1 |
+| byte-clock insertion delay | <= 2.7 ns | 1.38 to 1.53 ns | own check, berkane3-route-1 layout |
+| scan | every flop on a chain | 4 chains of 2,957 or 2,958 flops with release 1.1's four SPI registers, 64 spare flops apart | own scan check, berkane3-route-1 layout |
+
 ## Targets and results
 
 All figures are at LANES 2, from release 1.1's level in run release-1.1b unless another run is
@@ -76,6 +113,7 @@ named, recorded under [runs/](runs/). Release 1.0's figures are in
 | output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225, -0.197, -0.137 ns (slow, typical, fast), hold -0.169 ns (slow) | release-1.1b |
 | pixel rate | >= 7.68 Mpixel/s | 8.85 Mpixel/s (13 core cycles a pixel) | release-1.1b bench, test=workload |
 | lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | release-1.1b |
+| column-sum read to the candidate's weighted taps at the accumulators | at most 8 core cycles | 8 cycles (read in stage 0, accumulator inputs registered from stage 7), held by the RTL assertion in every bench run | release-1.1b bench |
 | cells | about 31,000 planned, at most 62,000 | 60,309 (56,085 logic) | release-1.1b |
 | ECO: cells added, removed, moved; nets rerouted | at most 20, 0, 0; at most 60 | 12, 0, 0; 43 | release-1.1b |
 | starting utilization over the L | 52% | 52.1% (2.877 of 5.524 mm2) | own floorplan check, release-1.0 layout; the frozen check holds release 1.1 to it |
@@ -117,13 +155,16 @@ named, recorded under [runs/](runs/). Release 1.0's figures are in
 
 ## Open
 
-Each item stands in [signoff/pending](signoff/pending) for both levels with its figure and
+Each item stands in [signoff/pending](signoff/pending) for every level with its figure and
 reason.
 
 - **The output window of the video pins.** Strong pad inputs, a centering delay on vid_clk and
   a shorter shared clock path took the slow-corner miss from 0.707 to 0.225 ns, and the window is
   still missed at every corner. The 5% derate on the output pads' 4 ns into 10 pF alone takes
   the 0.40 ns that the window leaves late ([runs/output_window.rst](runs/output_window.rst)).
+  Setup plus hold slack at one host-clock edge is below zero at the slow corner on both edges
+  (-0.128 ns rising, -0.314 ns falling, run window-floor-1.0), so neither centering nor a
+  duty-cycle correction of vid_clk can close it, and the derivative misses it in the same way.
 - **Routing above Metal5 (`tool:`).** Sign-off's routing check counts a net's ports, and a
   padded chip's ports are its bond pads on TopMetal2, so it fails the 44 pad nets. The
   project's own top-layer check stands in (`make top-layer-check`, in `make checks`): it reads
@@ -134,6 +175,14 @@ reason.
   Metal1 to Metal5 stay under 25%, because the black box counts as empty and the PHY covers 35 to
   85% of each. None can reach 25% with our fill alone. The integration notes give, per layer and
   window, the density that the PHY's own layout must bring.
+- **The derivative's size against the requirements' estimate.** The derivative meets its own
+  ceiling of 134,000 cells, but that ceiling doubles a count from synthesis. Against twice the
+  requirements' estimate of 31,000 cells, the 62,000 that level berkane holds, it is over
+  (design review, finding 31). The row `berkane3-cells-over-estimate` carries the figure.
+- **The derivative's closure, hand-off views and release.** Its first full pass is done, and the
+  outline is not yet locked as a die-area goal.
+- **The time of a whole `make signoff` over the three levels.** It has not been run in one
+  piece (Use, below).
 
 ## Known weaknesses
 
@@ -166,7 +215,7 @@ Not counted by sign-off, or found by reasoning:
   out only one access before clk_core starts, but it ignores the rest visibly instead of losing
   the first.
 - Release 1.1's four new SPI registers are on no scan chain, so a scan test sees them as unknown
-  (design review, finding 21).
+  (design review, finding 21). In the derivative they are on the chains.
 - The sign-off's own copy of the GDS for its well checks keeps the SRAM array's NWell columns of
   rows 2 and 3 without their taps, so the kit's deck reports 1,548 NW.b1 markers there. The chip
   GDS itself is clean under the same deck ([runs/nwell_markers.rst](runs/nwell_markers.rst)).
@@ -187,27 +236,35 @@ finding or a failing test, named in its commit message. The only one after the f
 
 ## Use
 
-    make ci             # the test command, which CI runs: model test, committed cases, sign-off's
-                        # function checks of both levels, the DDR order check, the flow to
-                        # placement, the floorplan check and its bad-input test, equivalence of the
-                        # placed netlist, sign-off's early check
+    make ci             # the test command, which CI runs, the three levels side by side: model
+                        # test, committed cases, sign-off's function checks of each level, the DDR
+                        # order check, the flow to placement of release 1.0 and of the derivative,
+                        # the floorplan check and its bad-input test, equivalence of both placed
+                        # netlists, sign-off's early check of both
     make place          # synthesis and the layout flow through placement, into build/
-    make signoff        # release 1.0's layout from a clean build to GDS, release 1.1's ECO on it,
-                        # the whole sign-off run of each level, then the project's own checks on
-                        # both layouts and their bad-input runs
+    make signoff        # release 1.0's layout from a clean build to GDS, release 1.1's ECO on it
+                        # and the derivative's layout, the whole sign-off run of each of the three
+                        # levels, then the project's own checks on the three layouts and their
+                        # bad-input runs
     make eco-src        # release 1.1's RTL and testbench, patched into build/eco/src
     make eco-layout     # release 1.1's ECO on release 1.0's routed database, to its GDS
     make handoff        # release 1.1's hand-off views into build/eco/handoff/, each read back
     make handoff-chip   # the same for release 1.0 into build/handoff/
     make handoff-check-bad   # each read-back on a bad copy of its view, which it must fail
     make window-report  # the video output window per corner, with its paths
+    make b3-layout      # the three-lane derivative's synthesis and layout, into build/berkane3/
+    make b3-checks      # the project's own checks on the derivative's layout (b3-checks-bad for
+                        # their bad inputs)
 
 The project needs the installed `signoff` command, which is its sign-off, OpenROAD, Verilator,
 KLayout, Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` may be
 a link to a cache folder. A whole `make signoff` took 184 minutes in the release
 run of release 1.1, one level after the other, because a sign-off run holds about 27 GB while
-its DRC starts.
+its DRC starts. With the derivative it builds the two layouts side by side (about 12 minutes on
+8 threads, the derivative's being the longer) and then runs three sign-off runs one after the
+other, of about 90, 90 and 115 minutes (release-1.1b's two, berkane3-signoff-1), so we plan on
+about 5 hours. That sum has not been timed in one run.
 
 The runs behind the figures are listed in [runs/runs.csv](runs/runs.csv), each with its commit.
 The main figures of both levels stand in [runs/signoff.csv](runs/signoff.csv), to which later
