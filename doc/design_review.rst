@@ -9,9 +9,10 @@ run signoff-4. Findings 16 to 29 come from a review of release 1.1's SPI held-ac
 made before its RTL from the interface specification and the change's plan alone, and finding
 30 from a mutant that survived the testbench at release 1.1's level. Findings 31 to 35 come
 from a review of the three-lane derivative (level berkane3) from the requirements, the plan and
-its derivative section, the RTL and the first synthesis at three lanes, made before its layout.
-Every row gives the failing case, its severity, the fix that the design
-carries or the reason for none, and the test or run of this project that covers it.
+its derivative section, the RTL and the first synthesis at three lanes, made before its layout,
+and finding 36 from the derivative's sign-off configuration. Every row gives the failing case,
+its severity, the fix that the design carries or the reason for none, and the test or run of
+this project that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +346,13 @@ carries or the reason for none, and the test or run of this project that covers 
        synthesized cells and SRAMs fill 51.8%, and 52.0% with the spare cells that the outline
        was sized for. Both lie inside the plan's tolerance of 2%.
      - floorplan-check on the berkane3 layout
+   * - 36
+     - The sign-off bench simulates the chip top with its parameters as written and may not
+       override one, so the derivative's copy at LANES = 2 would read 2 from the LANES register
+       and run 13 cycles a pixel, and the locked goals of 3 lanes and 12.77 Mpixel/s fail.
+     - serious
+     - The derivative's copy of the RTL gets one patch of its own (berkane3/lanes.patch), which
+       sets the chip top's default to LANES = 3. Synthesis passes the same value by parameter.
+       rtl/ is unchanged.
+     - sign-off goals bench_lanes, lane_cycles_over_first and pixel_rate_mpix at level berkane3
+       (run berkane3-signoff-1: 3 lanes, 9 cycles, 12.78 Mpixel/s)

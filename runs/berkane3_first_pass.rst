@@ -50,7 +50,8 @@ first spare flop has SCE tied high::
 
    FAIL  spare flop spare_0_flop: SCE is not tied low
 
-Equivalence of the placed netlist, spare cells and scan included, against the derivative's RTL
+The GDS fill treats the spare cells as any other cell, and the full run's DRC found no marker
+but the density windows. Equivalence of the placed netlist, spare cells and scan included, against the derivative's RTL
 (run berkane3-equiv-1, ``make b3-equiv-place``) ended EQUIVALENT with scan_en held at 0. LVS of
 the full run passed with the spare cells' open outputs.
 
