@@ -66,3 +66,6 @@ release-rebuild-1,ab919f0,route,2,,,,,,,,,"release 1.0's flow with the derivativ
 berkane3-signoff-1,ab919f0,signoff,3,66121,1476602,-0.235,,-0.189,0,18,62.7,"signoff run signoff/berkane3.toml -j 11, 115 min: SIGNOFF FAIL with 27 passed; failed slack (video window), routing top_layer, drc (17 PHY windows and Metal2 at (800,800) 24.87%), record (no row yet); pixel_cycles 9, 12.78 Mpixel/s; core setup +1.073 ns slow; IR 1.50% VDD; 132.4 mW; LVS clean; mutants 28 of 30 and 19 of 20; faults 7 of 7; 82145 placed cells with 704 spare"
 berkane3-checks-1,ab919f0,checks,3,,,,,,,,,"make b3-checks and b3-checks-bad on the berkane3-route-1 layout: floorplan, scan shift (4 chains, 0 wrong, spare flops apart), reset, DDR order, byte clock 1.380 to 1.530 ns, pad current 29.1 mA worst, top layer; every bad input fails"
 ci-9,16e0638,ci,2,,,,,,,,,"clean-clone make ci with the three levels side by side passed in 615 s with an empty HOME, while berkane3-signoff-1 ran"
+berkane3-record-1,5f9dc63,signoff --only,3,66121,1476602,-0.235,,-0.189,,,,"--only bench size placement routing power slack exceptions constrained record with --record: 16 figures of berkane3 written to runs/signoff.csv"
+berkane3-verify-1,53742ff,signoff --only,3,,,,,,,,,"--only slack routing record goals with the pending rows: slack and routing OPEN on their rows, record 5 of 5 against runs/signoff.csv; goals cannot run without the bench in an --only run"
+ci-10,53742ff,ci,2,,,,,,,,,"clean-clone make ci with the three levels side by side passed in 579 s with an empty HOME"
