@@ -13,6 +13,8 @@ B3_NETLIST = $(B3_SYNTH_DIR)/berkane_chip.v
 B3_FLOW_DIR = $(B3_DIR)/flow
 B3_CHECK_DIR = $(B3_DIR)/checks
 B3_SETTINGS = flow/berkane3.tcl
+# Metal2's window at (800, 800) stays under its 25% minimum after one round of free-form fill.
+B3_FILL_OPTIONS = -rd free_rounds=2
 SIGNOFF_B3 = signoff run signoff/berkane3.toml
 
 .PHONY: b3-src b3-synth b3-place b3-layout b3-early b3-equiv-place b3-checks b3-checks-bad b3-ddr-order-check function-berkane3
@@ -42,7 +44,7 @@ $(B3_NETLIST): $(B3_DESIGN) constraints/berkane_func.sdc tools/synth.tcl \
 
 # LAYOUT
 b3_make = $(MAKE) -o $(B3_NETLIST) FLOW_DIR=$(B3_FLOW_DIR) NETLIST=$(B3_NETLIST) FLOW_VARIANT=$(B3_SETTINGS) \
-	LANES=$(B3_LANES) SYNTH_DIR=$(B3_SYNTH_DIR) RTL_FILES="$$(ls $(B3_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+	FILL_OPTIONS="$(B3_FILL_OPTIONS)" LANES=$(B3_LANES) SYNTH_DIR=$(B3_SYNTH_DIR) RTL_FILES="$$(ls $(B3_SRC)/rtl/*.v | sort | tr '\n' ' ')"
 
 b3-place: $(B3_NETLIST)
 	$(b3_make) $(B3_FLOW_DIR)/place.odb

@@ -9,9 +9,12 @@ import pya
 input_file = globals().get("input")
 output = globals().get("output")
 if not input_file or not output:
-    print("usage: klayout -zz -r fill.py -rd input=GDS -rd output=GDS [-rd phy=CELL]")
+    print("usage: klayout -zz -r fill.py -rd input=GDS -rd output=GDS [-rd phy=CELL] [-rd free_rounds=N]")
     sys.exit(1)
 phy_cell = globals().get("phy", "dphy_rx")
+# Rounds of free-form fill in windows still under the minimum: the first on the 5 um cells, each
+# further one on the cells shifted by a share of their pitch.
+free_rounds = int(globals().get("free_rounds", "1"))
 
 start = time.time()
 layout = pya.Layout()
@@ -375,7 +378,9 @@ def fill_metal(number, lattices, box):
 # rectangles, once in horizontal and once in vertical slabs, and a rectangle is kept only if it is
 # at least 1 um on both sides and 0.42 um clear of the rectangles already kept in its cell, largest
 # first. Each cell keeps the slicing that gives it more metal. This drops the slivers and necks
-# that an opening alone leaves.
+# that an opening alone leaves. With free_rounds above one, a window that is still low gets further
+# rounds on the cells shifted by a share of their pitch along both axes, which take the open
+# space across the gaps of the rounds before, and keep their spacing to the fill already there.
 def box_gap(first, second):
     across = max(0, second.left - first.right, first.left - second.right)
     along = max(0, second.bottom - first.top, first.bottom - second.top)
@@ -386,7 +391,12 @@ def covered(rectangles):
     return sum(rectangle.area() for rectangle in rectangles)
 
 
-def free_fill(number, box):
+def free_fill(number, box, offset):
+    """Free-form fill on the 5 um cells, shifted by offset along both axes."""
+    lattice = cells_lattice
+    if offset:
+        lattice = lattice_cell(FILL_SIZE, FILL_SIZE, cut_pitch, cut_pitch, origin_x + METAL_SPACE / 2 + offset,
+                               origin_y + METAL_SPACE / 2 + offset)
     processor = pya.TilingProcessor()
     processor.input("drawn", layout, top.cell_index(), layer(number, 0))
     processor.input("filler", layout, top.cell_index(), layer(number, FILLER))
@@ -394,7 +404,7 @@ def free_fill(number, box):
     processor.input("slit", layout, top.cell_index(), layer(number, SLIT))
     processor.input("area", layout, top.cell_index(), scratch_area)
     processor.input("blocked", layout, top.cell_index(), scratch_blocked)
-    processor.input("cells", layout, cells_lattice.cell_index(), scratch_lattice)
+    processor.input("cells", layout, lattice.cell_index(), scratch_lattice)
     processor.var("space", um(METAL_SPACE))
     processor.var("half_space", um(METAL_SPACE / 2))
     processor.var("half_width", um(FILL_WIDTH / 2))
@@ -413,11 +423,14 @@ def free_fill(number, box):
     processor.execute("free-form fill")
     pieces = pya.Region(top.shapes(scratch_fill))
     layout.delete_layer(scratch_fill)
+    if offset:
+        layout.delete_cell_rec(lattice.cell_index())
 
     slabs = {}
     for piece in pieces.each():
         middle = piece.bbox().center()
-        key = (math.floor((middle.x * dbu - origin_x) / cut_pitch), math.floor((middle.y * dbu - origin_y) / cut_pitch))
+        key = (math.floor((middle.x * dbu - origin_x - offset) / cut_pitch),
+               math.floor((middle.y * dbu - origin_y - offset) / cut_pitch))
         for mode in SLICES:
             for part in piece.decompose_trapezoids(mode):
                 rectangle = part.bbox()
@@ -480,10 +493,21 @@ for level, number in METALS.items():
     low = low_zone(values)
     if not low.is_empty():
         clear_fill(number, low)
-        added = free_fill(number, zone_box(low))
+        added = free_fill(number, zone_box(low), 0.0)
         fill_metal(number, dense_lattices[level], zone_box(low))
         values, total = densities(number)
         log("Metal%d: free-form fill %.0f um2" % (level, added))
+
+    # A further round fills only what the rounds before it left open, so it keeps their spacing.
+    for round_index in range(1, free_rounds):
+        low = low_zone(values)
+        if low.is_empty():
+            break
+        top.shapes(scratch_area).clear()
+        top.shapes(scratch_area).insert(low)
+        added = free_fill(number, zone_box(low), round_index * cut_pitch / free_rounds)
+        values, total = densities(number)
+        log("Metal%d: free-form fill round %d %.0f um2" % (level, round_index + 1, added))
     top.shapes(scratch_area).clear()
     log("Metal%d: %.1f%% global, windows %.1f%% to %.1f%%" % (level, 100 * total, 100 * min(values), 100 * max(values)))
 

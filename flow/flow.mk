@@ -73,6 +73,8 @@ KLAYOUT ?= klayout
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 BONDPAD_VIEWS = views/bondpad/berkane_bondpad_70.lef views/bondpad/berkane_bondpad_70.gds
+# Options of flow/fill.py for a variant's layout; the releases use none.
+FILL_OPTIONS ?=
 die_size = $(shell awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit }' $(1))
 
 gds: $(FLOW_DIR)/berkane_chip.gds
@@ -85,7 +87,7 @@ $(FLOW_DIR)/berkane_chip.gds: flow/gds_merge.py flow/fill.py $(BONDPAD_VIEWS) $(
 		|| (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(FLOW_DIR)/topmetal_filled.gds \
 		$(FLOW_DIR)/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
-	$(KLAYOUT) -zz -r flow/fill.py -rd input=$(FLOW_DIR)/topmetal_filled.gds -rd output=$@ \
+	$(KLAYOUT) -zz -r flow/fill.py -rd input=$(FLOW_DIR)/topmetal_filled.gds -rd output=$@ $(FILL_OPTIONS) \
 		>> $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 	rm -f $(FLOW_DIR)/merged.gds $(FLOW_DIR)/sealed.gds $(FLOW_DIR)/topmetal_filled.gds
 
