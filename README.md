@@ -86,6 +86,12 @@ window and the two `tool:` items of the releases, on one Metal2 density window o
 (24.87% against 25%, reachable with denser fill), and on the missing record row, which run
 berkane3-record-1 then wrote. Each stands in [signoff/pending](signoff/pending) under
 `berkane3`. The project's own checks pass on its layout, and each fails on its bad input.
+The derivative's fill now takes a second round of free-form fill, on cells shifted by half their
+pitch, wherever a metal window is still under 25%. On the same routed layout this brought the
+Metal2 window to 25.23%, 1,491 um2 over its minimum, by the project's own window count, which
+gave sign-off's 24.87% on the first pass (run b3-fill-2). No sign-off run has judged that GDS
+yet, so the window's row stays pending. The release's fill takes one round, as before, and its GDS
+is unchanged.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -99,6 +105,7 @@ berkane3-record-1 then wrote. Each stands in [signoff/pending](signoff/pending) 
 | output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.235, -0.203, -0.140 ns (slow, typical, fast), hold -0.189 ns (slow) | berkane3-signoff-1 |
 | byte-clock insertion delay | <= 2.7 ns | 1.38 to 1.53 ns | own check, berkane3-route-1 layout |
 | scan | every flop on a chain | 4 chains of 2,957 or 2,958 flops with release 1.1's four SPI registers, 64 spare flops apart | own scan check, berkane3-route-1 layout |
+| DRC | clean | 18 density windows: 17 over the D-PHY black box, as at the release, and Metal2 (800,800) at 24.87%; that window has 25.23% with the second fill round by the project's own count, not yet by sign-off | berkane3-signoff-1; b3-fill-2 |
 
 ## Targets and results
 
