@@ -17,7 +17,7 @@ B3_SETTINGS = flow/berkane3.tcl
 B3_FILL_OPTIONS = -rd free_rounds=2
 SIGNOFF_B3 = signoff run signoff/berkane3.toml
 
-.PHONY: b3-src b3-synth b3-place b3-layout b3-early b3-equiv-place b3-checks b3-checks-bad b3-ddr-order-check function-berkane3
+.PHONY: b3-src b3-synth b3-place b3-layout b3-early b3-equiv-place b3-window-report b3-checks b3-checks-bad b3-ddr-order-check function-berkane3
 
 # PATCHED SOURCES
 b3-src: $(B3_DESIGN)
@@ -59,6 +59,11 @@ b3-early: $(B3_NETLIST)
 # The placed netlist, spare cells and scan included, against the derivative's RTL at three lanes.
 b3-equiv-place: $(B3_NETLIST)
 	$(b3_make) equiv-place
+
+# The video pins' output window on the derivative's layout, per corner and per clk_host edge; read
+# with flow/window_budget.py --edges berkane3=$(B3_FLOW_DIR).
+b3-window-report:
+	$(b3_make) -o $(B3_FLOW_DIR)/eco.odb window-report WINDOW_EDGES=1
 
 # SIGN-OFF OF THE FUNCTION
 function-berkane3: $(B3_DESIGN)

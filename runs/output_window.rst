@@ -285,3 +285,32 @@ Two things were not checked. The figures are the flow's extraction, not the sign
 read within 7 ps of the flow at the worst setup and hold. The per-edge paths are timed from
 clk_host through the DDR mux selects only, so they leave out the DDR flops' own paths, which
 are held to the next vid_clk edge.
+
+Floor per edge on the three-lane derivative
+-------------------------------------------
+
+We timed the derivative's routed layout in run window-floor-b3 with ``make b3-window-report``
+(the same report with ``WINDOW_EDGES=1`` on the derivative's database) and read it with
+``flow/window_budget.py --edges berkane3=build/berkane3/flow``. The routed DEF is the one that
+run make-signoff-1 built from its clean clone, equal byte for byte, so the layout is the one that
+run berkane3-signoff-1 judged in its first pass. Its default report gives -0.222 ns of setup
+and -0.173 ns of hold at the slow corner on the flow's extraction, against the sign-off's -0.235
+and -0.189 ns.
+
+.. table:: Floor per clk_host edge, run window-floor-b3 (ns, flow extraction)
+
+   ===============  =========  ============  =======  =======  =======  ==============
+   corner           host edge  data pin      setup    hold     floor    vid_clk derate
+   ===============  =========  ============  =======  =======  =======  ==============
+   slow_1p08V_125C  rise       vid_data[10]  +0.026   -0.168   -0.142   0.628
+   slow_1p08V_125C  fall       vid_data[10]  -0.214   -0.111   -0.325   0.679
+   typ_1p20V_25C    rise       vid_data[10]  +0.168   +0.042   +0.211   0.392
+   typ_1p20V_25C    fall       vid_data[10]  -0.190   +0.303   +0.113   0.403
+   fast_1p32V_m40C  rise       vid_data[10]  +0.238   +0.200   +0.438   0.275
+   fast_1p32V_m40C  fall       vid_data[10]  -0.132   +0.521   +0.388   0.267
+   ===============  =========  ============  =======  =======  =======  ==============
+
+Each slow floor is 0.011 ns below release 1.0's, since the derivative's taller die lengthens
+vid_clk's select path and with it the derate on that path. As at the release, no centering or
+duty-cycle correction of vid_clk closes the window on this layout. The same two things were not
+checked as for the release: the sign-off's extraction, and the DDR flops' own paths.
