@@ -310,7 +310,8 @@ and -0.189 ns.
    fast_1p32V_m40C  fall       vid_data[10]  -0.132   +0.521   +0.388   0.267
    ===============  =========  ============  =======  =======  =======  ==============
 
-Each slow floor is 0.011 ns below release 1.0's, since the derivative's taller die lengthens
-vid_clk's select path and with it the derate on that path. As at the release, no centering or
+The slow floors are 0.014 ns (rising) and 0.011 ns (falling) below release 1.0's, and the
+derate on vid_clk's select path is 0.008 and 0.005 ns larger; the rest was not traced. As at the
+release, no centering or
 duty-cycle correction of vid_clk closes the window on this layout. The same two things were not
 checked as for the release: the sign-off's extraction, and the DDR flops' own paths.
