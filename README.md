@@ -171,7 +171,8 @@ reason.
   the 0.40 ns that the window leaves late ([runs/output_window.rst](runs/output_window.rst)).
   Setup plus hold slack at one host-clock edge is below zero at the slow corner on both edges
   (-0.128 ns rising, -0.314 ns falling, run window-floor-1.0), so neither centering nor a
-  duty-cycle correction of vid_clk can close it, and the derivative misses it in the same way.
+  duty-cycle correction of vid_clk can close it, and the derivative misses it in the same way
+  (-0.142 and -0.325 ns on its own layout, run window-floor-b3).
 - **Routing above Metal5 (`tool:`).** Sign-off's routing check counts a net's ports, and a
   padded chip's ports are its bond pads on TopMetal2, so it fails the 44 pad nets. The
   project's own top-layer check stands in (`make top-layer-check`, in `make checks`): it reads
