@@ -72,3 +72,4 @@ ci-10,53742ff,ci,2,,,,,,,,,"clean-clone make ci with the three levels side by si
 b3-fill-2,010da1e,fill,3,,,,,,,,,"the derivative's routed DEF of run make-signoff-1 merged and sealed again and filled with flow/fill.py at free_rounds=2 (the option added on top of this commit): Metal2 window (800,800) from 24.87% to 25.23%, no other window changed class; release 1.0's DEF filled with the new script at its default gave a GDS equal per object (strmcmp) to make-signoff-1's"
 window-floor-b3,0cc292c,window report,3,,,-0.222,,-0.173,,,,"make b3-window-report (WINDOW_EDGES=1) on the derivative's routed DEF of run make-signoff-1, flow extraction: floor per clk_host edge at slow -0.142 ns rising and -0.325 ns falling, typical +0.211 and +0.113, fast +0.438 and +0.388 (flow/window_budget.py --edges)"
 ci-11,4ee11ed,ci,2,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels side by side passed in 535 s with an empty HOME, while run make-signoff-1 ran"
+berkane3-record-2,de3f7b6,signoff --only,3,,,,,,,,,"--only bench goals with --record: lane_cycles_over_first 24 and pixel_rate_mpix 12.779 written to runs/signoff.csv, the two figures whose rows run make-signoff-1's record check found missing"

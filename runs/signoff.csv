@@ -25,9 +25,11 @@ berkane3,die_area_um2,1.09261e+07
 berkane3,excepted_endpoints,35309
 berkane3,exceptions,39
 berkane3,hold_slack_ns,-0.188897
+berkane3,lane_cycles_over_first,24
 berkane3,max_delays_ns,8
 berkane3,multicycles,3
 berkane3,period_ns,8.695
+berkane3,pixel_rate_mpix,12.7787
 berkane3,power_mw,132.352
 berkane3,setup_slack_ns,-0.234975
 berkane3,synth_cells,66121
