@@ -44,11 +44,14 @@ early: $(FLOW_DIR)/place.def
 # whose pad check reads its level's current map. Every check runs even where an earlier one
 # fails; the target fails if any did. The levels' runs go one after the other, because a run holds
 # about 27 GB while its DRC starts. With --record each run renews its own level's rows of
-# runs/signoff.csv.
+# runs/signoff.csv. SIGNOFF_LEVELS narrows it to some levels, with only their layouts and checks:
+# the three levels take longer than a working session (README, Use).
 SIGNOFF_LEVELS = berkane3 berkane_eco berkane
 signoff_command = $(if $(filter berkane,$(1)),$(SIGNOFF),$(if $(filter berkane_eco,$(1)),$(SIGNOFF_ECO),$(SIGNOFF_B3)))
 signoff_level = $(call signoff_command,$(1)) -j 12 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
 	> $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).exit
+signoff_layouts = $(if $(filter berkane berkane_eco,$(SIGNOFF_LEVELS)),release-layouts) \
+	$(if $(filter berkane3,$(SIGNOFF_LEVELS)),b3-layout)
 
 .PHONY: layouts release-layouts
 layouts:
@@ -56,9 +59,13 @@ layouts:
 
 release-layouts: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png $(SYNTH_NETLIST) $(ECO_NETLIST) eco-layout
 
-signoff: layouts
+signoff:
+	[ -n "$(strip $(SIGNOFF_LEVELS))" ] || { echo "no sign-off level given"; exit 1; }
+	for level in $(SIGNOFF_LEVELS); do case $$level in berkane|berkane_eco|berkane3) ;; \
+		*) echo "no sign-off level $$level"; exit 1;; esac; done
+	$(MAKE) -j 2 $(signoff_layouts)
 	mkdir -p $(SIGNOFF_OUT)
-	rm -f $(SIGNOFF_LEVELS:%=$(SIGNOFF_OUT)/%.exit)
+	rm -f $(SIGNOFF_LEVELS:%=$(SIGNOFF_OUT)/%.exit) $(SIGNOFF_LEVELS:%=$(SIGNOFF_OUT)/%_checks.exit)
 	for level in $(SIGNOFF_LEVELS); do \
 		case $$level in \
 			berkane) $(call signoff_level,berkane);; \
@@ -66,10 +73,14 @@ signoff: layouts
 			berkane3) $(call signoff_level,berkane3);; \
 		esac; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$$level.log; done
-	$(MAKE) -k checks checks-bad; echo $$? > $(SIGNOFF_OUT)/checks.exit
-	$(MAKE) -k eco-checks; echo $$? > $(SIGNOFF_OUT)/eco_checks.exit
-	$(MAKE) -k b3-checks b3-checks-bad; echo $$? > $(SIGNOFF_OUT)/b3_checks.exit
-	for result in $(SIGNOFF_LEVELS) checks eco_checks b3_checks; do [ "$$(cat $(SIGNOFF_OUT)/$$result.exit)" = 0 ] || exit 1; done
+	for level in $(SIGNOFF_LEVELS); do \
+		case $$level in \
+			berkane) $(MAKE) -k checks checks-bad;; \
+			berkane_eco) $(MAKE) -k eco-checks;; \
+			berkane3) $(MAKE) -k b3-checks b3-checks-bad;; \
+		esac; echo $$? > $(SIGNOFF_OUT)/$${level}_checks.exit; done
+	for level in $(SIGNOFF_LEVELS); do \
+		for result in $$level $${level}_checks; do [ "$$(cat $(SIGNOFF_OUT)/$$result.exit)" = 0 ] || exit 1; done; done
 
 # HAND-OFF
 # The views of the routed chip for its users, each written from the flow's final database and read
