@@ -73,3 +73,4 @@ b3-fill-2,010da1e,fill,3,,,,,,,,,"the derivative's routed DEF of run make-signof
 window-floor-b3,0cc292c,window report,3,,,-0.222,,-0.173,,,,"make b3-window-report (WINDOW_EDGES=1) on the derivative's routed DEF of run make-signoff-1, flow extraction: floor per clk_host edge at slow -0.142 ns rising and -0.325 ns falling, typical +0.211 and +0.113, fast +0.438 and +0.388 (flow/window_budget.py --edges)"
 ci-11,4ee11ed,ci,2,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels side by side passed in 535 s with an empty HOME, while run make-signoff-1 ran"
 berkane3-record-2,de3f7b6,signoff --only,3,,,,,,,,,"--only bench goals with --record: lane_cycles_over_first 24 and pixel_rate_mpix 12.779 written to runs/signoff.csv, the two figures whose rows run make-signoff-1's record check found missing"
+make-signoff-1,010da1e,signoff,3,,,,,,,,,"clean clone, empty build folder, make signoff THREADS=8 under sign-off 1.6d: layouts 20.9 min; berkane3 121.0 min SIGNOFF FAIL 26 passed (record: 2 figures without a row; slack, routing, drc open on their rows); berkane_eco 124.0 min SIGNOFF OPEN 28 passed; stopped in berkane's run with the session; release DEFs equal release-1.1b's MD5"

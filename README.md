@@ -83,8 +83,9 @@ Run berkane3-signoff-1, the whole sign-off run on that layout, ends **SIGNOFF FA
 checks passed. Bench, coverage, mutants (28 of 30, 19 of 20), gate-level simulation,
 equivalence, LVS, IR drop, power and the planted faults pass. It fails on the video output
 window and the two `tool:` items of the releases, on one Metal2 density window of its own
-(24.87% against 25%, reachable with denser fill), and on the missing record row, which run
-berkane3-record-1 then wrote. Each stands in [signoff/pending](signoff/pending) under
+(24.87% against 25%, reachable with denser fill), and on the missing record rows, which runs
+berkane3-record-1 and berkane3-record-2 then wrote (the first, an `--only` run, left out two
+bench figures, and the clean run make-signoff-1 failed its record check on them). Each stands in [signoff/pending](signoff/pending) under
 `berkane3`. The project's own checks pass on its layout, and each fails on its bad input.
 The derivative's fill now takes a second round of free-form fill, on cells shifted by half their
 pitch, wherever a metal window is still under 25%. On the same routed layout this brought the
@@ -189,8 +190,12 @@ reason.
   (design review, finding 31). The row `berkane3-cells-over-estimate` carries the figure.
 - **The derivative's closure, hand-off views and release.** Its first full pass is done, and the
   outline is not yet locked as a die-area goal.
-- **The time of a whole `make signoff` over the three levels.** It has not been run in one
-  piece (Use, below).
+- **A whole `make signoff` over the three levels outlasts a working session.** Run
+  make-signoff-1, a clean clone, took 21 minutes for the three layouts, 121 minutes to sign off
+  the derivative and 124 for release 1.1's level, and was stopped in release 1.0's level, so the
+  whole was not timed in one piece; it needs about 6.5 hours. The levels are signed off in
+  separate sessions with `SIGNOFF_LEVELS` (Use, below;
+  [runs/make_signoff_three_levels.rst](runs/make_signoff_three_levels.rst)).
 
 ## Known weaknesses
 
@@ -253,7 +258,8 @@ finding or a failing test, named in its commit message. The only one after the f
     make signoff        # release 1.0's layout from a clean build to GDS, release 1.1's ECO on it
                         # and the derivative's layout, the whole sign-off run of each of the three
                         # levels, then the project's own checks on the three layouts and their
-                        # bad-input runs
+                        # bad-input runs; SIGNOFF_LEVELS="berkane_eco berkane" or
+                        # SIGNOFF_LEVELS=berkane3 for some levels, their layouts and checks only
     make eco-src        # release 1.1's RTL and testbench, patched into build/eco/src
     make eco-layout     # release 1.1's ECO on release 1.0's routed database, to its GDS
     make handoff        # release 1.1's hand-off views into build/eco/handoff/, each read back
@@ -263,16 +269,19 @@ finding or a failing test, named in its commit message. The only one after the f
     make b3-layout      # the three-lane derivative's synthesis and layout, into build/berkane3/
     make b3-checks      # the project's own checks on the derivative's layout (b3-checks-bad for
                         # their bad inputs)
+    make b3-window-report  # the derivative's output window per corner and per host-clock edge
 
 The project needs the installed `signoff` command, which is its sign-off, OpenROAD, Verilator,
 KLayout, Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst). `build/` may be
 a link to a cache folder. A whole `make signoff` took 184 minutes in the release
 run of release 1.1, one level after the other, because a sign-off run holds about 27 GB while
-its DRC starts. With the derivative it builds the two layouts side by side (about 12 minutes on
-8 threads, the derivative's being the longer) and then runs three sign-off runs one after the
-other, of about 90, 90 and 115 minutes (release-1.1b's two, berkane3-signoff-1), so we plan on
-about 5 hours. That sum has not been timed in one run.
+its DRC starts. Under sign-off 1.6d each level's run takes about two hours (121 minutes for the
+derivative and 124 for release 1.1's level in run make-signoff-1), most of it in one
+single-threaded DRC deck, so the three levels need about 6.5 hours, more than a working session
+can give a run that has to land. Sign off the derivative (`SIGNOFF_LEVELS=berkane3`, about 2.5
+hours) and the two releases (`SIGNOFF_LEVELS="berkane_eco berkane"`, about 4.5 hours) in
+separate sessions, each started early.
 
 The runs behind the figures are listed in [runs/runs.csv](runs/runs.csv), each with its commit.
 The main figures of both levels stand in [runs/signoff.csv](runs/signoff.csv), to which later
