@@ -18,12 +18,18 @@ Times
    sign-off of ``berkane3``                            03:08 - 05:09  121.0
    sign-off of ``berkane_eco``                         05:09 - 07:13  124.0
    sign-off of ``berkane``                             07:13 -        not ended
-   the own checks and their bad inputs                                not run
+   own checks and bad inputs, beside the third run     07:19 - 07:42  9.1 run
    ==================================================  =============  =======
 
 Note: synthesis at both lane counts, release 1.0's flow, the ECO of release 1.1 on its routed
 database and the derivative's flow, to the three GDS files and pictures, as two makes side by
 side at 8 threads each.
+
+The make itself did not reach the own checks. They were run in the same clone, outside the make,
+while the third level's sign-off ran, one target after the other at 4 threads: ``make -k b3-checks
+b3-checks-bad`` (250 s), ``make -k eco-checks`` (80 s), and ``make -k checks checks-bad`` (218 s)
+once the third run's IR check had written release 1.0's current map. Each ended with exit 0:
+every check passed on its level's layout and every bad input failed.
 
 The run was stopped with the working session, during the third level's DRC, so the whole
 ``make signoff`` was not timed in one piece. In each level's run the DRC is the long pole: its
@@ -31,7 +37,7 @@ decks start 14 to 17 minutes in (03:22 for ``berkane3``, 05:26 for ``berkane_eco
 end within 50 minutes, and the last one, which runs on one thread, takes 99 and 101 minutes
 (to 05:01 and 07:07). The third level's layout is release 1.0's, the ECO's without its 12 cells,
 so its run can be expected to take about as long as the second, about two hours. The three levels
-then need about 6.5 hours with the own checks, whose time this run did not reach. That is longer
+then need about 6.6 hours with the own checks, which take about 9 minutes in all. That is longer
 than a working session leaves for a run that has to land, and the levels' runs cannot go side by
 side: the memory in use was 17 GB during one run's single-deck tail (04:22) and 29 GB while the
 ECO level's decks started (05:33), against 47 GB on the machine.
@@ -39,8 +45,7 @@ ECO level's decks started (05:33), against 47 GB on the machine.
 So ``make signoff`` now takes ``SIGNOFF_LEVELS``, which narrows it to some levels, with only
 their layouts and their own checks: ``SIGNOFF_LEVELS=berkane3`` (about 2.5 hours) in one session
 and ``SIGNOFF_LEVELS="berkane_eco berkane"`` (about 4.5 hours) in another, each started early
-in its session. Without it the target
-still runs all three.
+in its session. Without it the target still runs all three.
 
 Results
 -------
@@ -69,4 +74,4 @@ D-PHY black box as empty.
 
 ``berkane``: not ended (above). Its last full run is release-1.1b's.
 
-Not done in this run: the own checks on the three layouts, and release 1.0's level.
+Not done in this run: release 1.0's level to its end.

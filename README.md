@@ -193,7 +193,7 @@ reason.
 - **A whole `make signoff` over the three levels outlasts a working session.** Run
   make-signoff-1, a clean clone, took 21 minutes for the three layouts, 121 minutes to sign off
   the derivative and 124 for release 1.1's level, and was stopped in release 1.0's level, so the
-  whole was not timed in one piece; it needs about 6.5 hours. The levels are signed off in
+  whole was not timed in one piece; it needs about 6.6 hours. The levels are signed off in
   separate sessions with `SIGNOFF_LEVELS` (Use, below;
   [runs/make_signoff_three_levels.rst](runs/make_signoff_three_levels.rst)).
 
@@ -278,7 +278,7 @@ a link to a cache folder. A whole `make signoff` took 184 minutes in the release
 run of release 1.1, one level after the other, because a sign-off run holds about 27 GB while
 its DRC starts. Under sign-off 1.6d each level's run takes about two hours (121 minutes for the
 derivative and 124 for release 1.1's level in run make-signoff-1), most of it in one
-single-threaded DRC deck, so the three levels need about 6.5 hours, more than a working session
+single-threaded DRC deck, so the three levels need about 6.6 hours, more than a working session
 can give a run that has to land. Sign off the derivative (`SIGNOFF_LEVELS=berkane3`, about 2.5
 hours) and the two releases (`SIGNOFF_LEVELS="berkane_eco berkane"`, about 4.5 hours) in
 separate sessions, each started early.
