@@ -75,3 +75,4 @@ ci-11,4ee11ed,ci,2,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels 
 berkane3-record-2,de3f7b6,signoff --only,3,,,,,,,,,"--only bench goals with --record: lane_cycles_over_first 24 and pixel_rate_mpix 12.779 written to runs/signoff.csv, the two figures whose rows run make-signoff-1's record check found missing"
 make-signoff-1,010da1e,signoff,3,,,,,,,,,"clean clone, empty build folder, make signoff THREADS=8 under sign-off 1.6d: layouts 20.9 min; berkane3 121.0 min SIGNOFF FAIL 26 passed (record: 2 figures without a row; slack, routing, drc open on their rows); berkane_eco 124.0 min SIGNOFF OPEN 28 passed; stopped in berkane's run with the session; release DEFs equal release-1.1b's MD5"
 make-signoff-1-checks,010da1e,checks,3,,,,,,,,,"in the make-signoff-1 clone beside its third run, at 4 threads: make -k b3-checks b3-checks-bad 250 s, make -k eco-checks 80 s, make -k checks checks-bad 218 s on that run's IR map of release 1.0; all exit 0, every bad input failed"
+ci-12,80dff83,ci,2,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels side by side passed in 685 s with an empty HOME, beside make-signoff-1's third sign-off run"
