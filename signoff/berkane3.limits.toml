@@ -143,3 +143,9 @@ max = 24
 figure = "pixel_rate_mpix"
 value = "1000 / (8.695 * bench_pixel_cycles)"
 min = 12.77
+
+# OUTLINE
+# fixed by 52% starting utilization over the L at three lanes: die 3520 x 3104 um
+[[goal]]
+figure = "die_area_um2"
+max = 10926080
