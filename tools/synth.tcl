@@ -8,6 +8,7 @@ set netlist [setting SYNTH_NETLIST build/synth/berkane_chip.v]
 set reports [setting SYNTH_REPORTS build/synth]
 set stages [setting SYNTH_STAGES build/synth/stages]
 set sdc [setting SYNTH_SDC constraints/berkane_func.sdc]
+set hierarchy [setting SYNTH_HIERARCHY flat]
 set rtl [setting RTL_FILES [lsort [glob rtl/*.v]]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $reports
@@ -76,7 +77,20 @@ set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
 # DESIGN
+# A run by unit (SYNTH_HIERARCHY=kept) keeps every module, so cells stay in the unit that the RTL
+# gives them. It reads the constraints through a copy that names the objects behind the kept borders.
+if {$hierarchy eq "kept"} {
+    source tools/synth_units.tcl
+    set_keep_hierarchy -all
+} elseif {$hierarchy ne "flat"} {
+    error "SYNTH_HIERARCHY is $hierarchy, not flat or kept"
+}
 read_rtl -top berkane_chip -parameter LANES=$lanes {*}$rtl
+if {$hierarchy eq "kept"} {
+    link_design
+    set modules [unit_modules]
+    set sdc [unit_sdc $sdc $reports/unit_constraints.sdc]
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis takes clocks as ideal, so the forwarded clock lacks the delay through its own DDR cell
@@ -99,5 +113,9 @@ foreach clock [all_clocks] {
     report_checks -to $clock -path_count 5 > $reports/paths_$name.txt
 }
 write_register_record -flat $reports/registers.tsv
+if {$hierarchy eq "kept"} {
+    report_cell_usage > $reports/cells_by_module.txt
+    unit_report $modules $reports/units.tsv
+}
 
 write_netlist -flat $netlist

@@ -36,6 +36,24 @@ $(SYNTH_NETLIST): $(wildcard rtl/*.v) constraints/berkane_func.sdc tools/synth.t
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
+# SYNTHESIS BY UNIT
+# The same synthesis with every module kept, for the cells and flops of each instance (units.tsv).
+# The flat run drops no constraint, so a dropped one here (SDC-002) fails the run, since the
+# paths it excepts would then be timed.
+UNITS_DIR ?= build/size
+UNITS_RTL ?= $(sort $(wildcard rtl/*.v))
+
+.PHONY: synth-units
+synth-units: $(UNITS_DIR)/units.tsv
+
+$(UNITS_DIR)/units.tsv: $(UNITS_RTL) constraints/berkane_func.sdc tools/synth.tcl tools/synth_units.tcl \
+		views/dphy_rx/dphy_rx_slow_1p08V_125C.lib views/dphy_rx/dphy_rx.lef
+	mkdir -p $(UNITS_DIR)
+	SYNTH_HIERARCHY=kept LANES=$(LANES) THREADS=$(THREADS) SYNTH_NETLIST=$(UNITS_DIR)/berkane_chip.v \
+		SYNTH_REPORTS=$(UNITS_DIR) SYNTH_STAGES=$(UNITS_DIR)/stages RTL_FILES="$(UNITS_RTL)" \
+		$(SYNTH) tools/synth.tcl > $(UNITS_DIR)/synth.log 2>&1 || (tail -20 $(UNITS_DIR)/synth.log; exit 1)
+	@if grep -m 5 'SDC-002' $(UNITS_DIR)/synth.log; then rm -f $@; echo "a constraint was dropped"; exit 1; fi
+
 # The checker runs in the real folder behind the build link, with its inputs one level below.
 equiv: $(SYNTH_NETLIST)
 	$(SYNTH_ENV) EQUIV_DIR=$(SYNTH_DIR)/equiv $(SYNTH) tools/equiv.tcl > $(SYNTH_DIR)/equiv_job.log 2>&1 \
