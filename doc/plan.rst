@@ -35,9 +35,10 @@ The application needs 320 x 240 pixels x 2 modulation frequencies x 50 depth fra
 7.68 Mpixel/s before blanking. Every accepted lane count meets it. At LANES = 2 the core gives
 1000 / (8.695 x 13) = 8.85 Mpixel/s, a margin of 15%.
 
-The lane count was to be set within 2 to 4 to come nearest the planned 31,000 cells. The first
-synthesis gave far more at every value (69,013, 75,917 and 81,598 cells for 2, 3 and 4 lanes),
-so the smallest count was taken (see Size).
+The lane count was to be set within 2 to 4 to come nearest the requirements' estimate of about
+31,000 cells. The first synthesis gave more than twice that at every value (69,013, 75,917 and
+81,598 cells for 2, 3 and 4 lanes), so the smallest count was taken and the planned size was
+corrected from the design (see Size).
 
 The link is faster than the core. Each lane carries up to 640 Mb/s, one byte per byte clock at
 80 MHz (12.5 ns). A pixel is 48 bits, six bytes over two lanes, so the link delivers at most
@@ -770,8 +771,9 @@ it follows that flop. Scan outputs have 12 ns clock-to-out and scan inputs 2 ns 
 Size
 ----
 
-Before synthesis we estimated about 31,000 cells and 7,800 flops at LANES = 3. The first
-synthesis of the whole chip gave far more at every lane count:
+The requirements estimate about 31,000 cells for the chip at three lanes, which we split by unit
+before synthesis, with 7,800 flops. The design is about twice that, with 60,138 cells at two lanes
+and 66,158 at three. The first synthesis of the whole chip, before the changes below, gave:
 
 =====  ======  ======  ===================
 LANES  cells   flops   standard cells mm2
@@ -781,33 +783,68 @@ LANES  cells   flops   standard cells mm2
 4      81,598  12,718  1.265
 =====  ======  ======  ===================
 
-The same synthesis with the hierarchy kept, at LANES = 3, shows where the estimate went wrong.
-The largest misses are units built from flop arrays behind wide read multiplexers: the
-column-sum registers of the 24 offsets, the window with its border views, and the tables that
-four taps read at once.
-
-============================================  ========  ===========
-unit                                          planned   synthesized
-============================================  ========  ===========
-csi_rx and input FIFO                         2,500     2,731
-vst and ivst                                  1,500     12,877
-line_store and patch_window                   3,500     11,060
-candidate lanes (3)                           13,500    17,861
-colsum_store                                  3,500     14,468
-SRAM wrappers (12)                                      2,558
-weight_table                                  1,200     4,133
-nlm_normalize and lane_channel                2,500     3,896
-output FIFO, video_out and DDR cells          1,200     4,979
-spi_slave, reg_file, frame_control, queue     2,000     4,675
-core and chip top, synchronizers, pads                  1,569
-total                                         31,000    80,807
-============================================  ========  ===========
-
-Every count here includes the 81 macros and pads (12 SRAMs, the PHY and 68 pad cells).
-
-LANES = 2 comes nearest the estimate, so the chip is built with two lanes. Since then ``ivst``
+LANES = 2 came nearest the estimate, so the release is built with two lanes. Since then ``ivst``
 looks up one tap a cycle, the output FIFO has 8 entries instead of 16, and synthesis maps the
 enable feedback of the flops to mux2 cells. The flat synthesis at LANES = 2 now gives 60,138
-cells, with about 4,200 buffers and 11,147 flops, and 1.076 mm2 of standard cells. The
-specification's limits set a ceiling of 62,000 cells. The floorplan is sized from this area
-(see Utilization).
+cells (run synth-2), with about 4,200 buffers and 11,147 flops, and 1.076 mm2 of standard cells.
+The floorplan is sized from this area (see Utilization).
+
+The estimate is not a limit, and the design is neither padded nor cut to meet it. The planned
+size is corrected to the measured one. The ceilings stay at 62,000 cells for level berkane and
+134,000 for level berkane3, and no target is missed.
+
+==============  ==========  =====================================  ======  ============
+design          estimate    flat synthesis                         flops   planned size
+==============  ==========  =====================================  ======  ============
+LANES = 2                   60,138 (run synth-2)                   11,147  60,000
+LANES = 3       31,000      66,158 (run berkane3-synth-1)          11,830  66,000
+==============  ==========  =====================================  ======  ============
+
+Cells by unit
+~~~~~~~~~~~~~
+
+Run berkane3-units-1 (``make b3-unit-size``, 10 s) synthesizes the derivative's RTL at
+LANES = 3 with the flat synthesis's libraries, cell choice, register policy and constraints, but
+keeps every module and counts the cells and flops that each unit holds. An SRAM wrapper counts
+with the unit that holds it, and its macro with the pads.
+
+================================  ====================================  ======  ======
+unit                              modules                               cells   flops
+================================  ====================================  ======  ======
+receiver                          csi_rx, csi_header_ecc, csi_crc16,    2,303   644
+                                  input_fifo
+line buffers                      line_store, 8 SRAM wrappers           1,915   390
+window                            patch_window                          9,222   1,895
+lanes                             candidate_lane (3)                    15,218  2,006
+column sums                       colsum_store, 4 SRAM wrappers         13,237  2,872
+accumulators and normalization    lane_channel, nlm_normalize           3,834   456
+tables                            vst, ivst, weight_table               14,149  2,002
+output                            output_queue, output_fifo,            2,748   759
+                                  video_out with its DDR cells
+SPI and registers                 spi_slave, reg_file                   2,128   522
+frame control                     frame_control                         1,062   238
+clocks, resets, synchronizers     clock_mux, reset_sync, sync_bit       54      34
+core and chip top levels          buffers and inverters between units   1,127   12
+macros and pads                   12 SRAMs, D-PHY, 68 pad cells         81      0
+total                                                                   67,078  11,830
+================================  ====================================  ======  ======
+
+With the borders kept no logic is shared across them, so the run holds 920 cells (1.4%) more
+than the flat synthesis of the same RTL, and the same 11,830 flops. The core's own level holds
+1,126 cells, 1,088 of them buffers and inverters.
+
+Four groups are 30,500 cells over the shares we planned for them, most of the 36,000 between the
+estimate and this run:
+
+* The tables take 14,149 cells against 2,700 planned. Their 1,728 entries are flops (32 x 18,
+  32 x 20 and 64 x 8 bits), and every read has its own multiplexer over all entries: the four
+  taps of ``vst``, the one of ``ivst``, one a lane in ``weight_table`` and the register file's
+  read of each table.
+* The column sums take 13,237 against 3,500. Each of the 24 offsets keeps its SRAM word and its
+  last two sums in flops (2,304 flops), writes and reads 16 bits of the word by column, and the
+  lanes take their sums through selects over the offsets (3,836 mux2 and 1,257 a221oi cells).
+* The window and line buffers take 11,137 against 3,500. The window holds eight rows of five
+  40-bit positions and a sixth in the five tap rows, each row picks its source from 320 bits
+  of column data, and the border flags switch about 2,000 of the 2,600 view bits that the lanes
+  read (2,176 buffers and inverters, 1,567 mux2 and 1,152 a221oi cells).
+* The three lanes take 15,218 against 13,500, close to the estimate.

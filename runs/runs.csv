@@ -76,3 +76,4 @@ berkane3-record-2,de3f7b6,signoff --only,3,,,,,,,,,"--only bench goals with --re
 make-signoff-1,010da1e,signoff,3,,,,,,,,,"clean clone, empty build folder, make signoff THREADS=8 under sign-off 1.6d: layouts 20.9 min; berkane3 121.0 min SIGNOFF FAIL 26 passed (record: 2 figures without a row; slack, routing, drc open on their rows); berkane_eco 124.0 min SIGNOFF OPEN 28 passed; stopped in berkane's run with the session; release DEFs equal release-1.1b's MD5"
 make-signoff-1-checks,010da1e,checks,3,,,,,,,,,"in the make-signoff-1 clone beside its third run, at 4 threads: make -k b3-checks b3-checks-bad 250 s, make -k eco-checks 80 s, make -k checks checks-bad 218 s on that run's IR map of release 1.0; all exit 0, every bad input failed"
 ci-12,80dff83,ci,2,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels side by side passed in 685 s with an empty HOME, beside make-signoff-1's third sign-off run"
+berkane3-units-1,5e19d74,synthesis by unit,3,67078,,,,,,,,"make b3-unit-size: the derivative's RTL with every module kept, cells and flops by unit in runs/unit_size_b3.csv; 920 cells over the flat 66158, the same 11830 flops; every constraint query finds as many objects as in the flat run"
