@@ -39,6 +39,22 @@ if {[llength $differ] > 0} {
 } else {
   pass "[llength [$block getInsts]] instances of [dict size $linked] masters, as the routed layout's $total[expr {$physical ? "" : " without physical cells"}]"
 }
+
+# A layout with spare cells must keep their names in both netlists, because a metal-only change
+# finds them by name.
+set spares [dict get $layout spares]
+if {[dict size $spares] > 0} {
+  set renamed [lmap {name master} $spares {
+    set inst [$block findInst $name]
+    expr {$inst ne "NULL" && [[$inst getMaster] getName] eq $master ? [continue] : $name}
+  }]
+  if {[llength $renamed] > 0} {
+    fail "[llength $renamed] spare cells of the routed layout not in the netlist under their names: [join [lrange $renamed 0 9] {, }]"
+  } else {
+    pass "[dict size $spares] spare cells under the routed layout's names"
+  }
+}
+
 set ports [lmap bterm [$block getBTerms] {$bterm getName}]
 set supplies {VDD VSS IOVDD IOVSS}
 set layout_ports [lmap port [dict get $layout ports] {

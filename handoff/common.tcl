@@ -35,10 +35,12 @@ proc physical_only {master} {
         || [string match ENDCAP* [$master getType]] || [string match *decap* [$master getName]]}
 }
 
-# Die box in um, port names and the number of instances of each master in a DEF.
+# Die box in um, port names, the number of instances of each master and the master of each spare
+# cell (spare_*) in a DEF.
 proc def_summary {path} {
   set summary [dict create die {} ports {}]
   set masters [dict create]
+  set spares [dict create]
   set units 1
   set section ""
   set def [open $path]
@@ -51,6 +53,9 @@ proc def_summary {path} {
       set section ""
     } elseif {$section eq "COMPONENTS" && [regexp {^\s*- (\S+) (\S+)} $line -> name master]} {
       dict incr masters $master
+      if {[string match spare_* $name]} {
+        dict set spares $name $master
+      }
     } elseif {$section eq "PINS" && [regexp {^\s*- (\S+) } $line -> name]} {
       dict lappend summary ports [string map {\\ {}} $name]
     } elseif {[regexp {^(SPECIALNETS|NETS) } $line]} {
@@ -59,6 +64,7 @@ proc def_summary {path} {
   }
   close $def
   dict set summary masters $masters
+  dict set summary spares $spares
   return $summary
 }
 
