@@ -518,3 +518,259 @@ Open items
 * The supply order at power-up and the current of the I/O supply pads are not checked.
 * The analog supply domain of the D-PHY, and the D-PHY's own timing, power and layout, are not
   checked. They rest on the estimates above.
+
+Three-lane derivative
+---------------------
+
+The derivative (level berkane3) is release 1.1's function at LANES = 3 in an outline of its
+own. Its pins, pad cells, supplies, clocks, resets, power-up order, SPI timing, board load and
+D-PHY are the release's as given above, and this section covers only what differs. The D-PHY's
+views, the figures behind them and their standing as estimates are those of D-PHY views, and
+every figure below that includes the D-PHY rests on them too.
+
+``make b3-layout`` builds the layout into ``build/berkane3/flow`` and ``make b3-handoff`` writes
+its views into ``build/berkane3/handoff``. The figures of the hand-off views below come from run
+b3-handoff-1, on the routed database that ``make signoff SIGNOFF_LEVELS=berkane3`` built (routed
+DEF MD5 ``b72428b1d48e1c832cdb96c708a74e57``).
+
+Die and pads
+~~~~~~~~~~~~
+
+The routed DEF gives a die of 3520 x 3104 um (10.926 mm2), 71 um taller than the release's. The
+core box keeps its width, and the extra height goes to channel 2, where the lanes stand
+(BERKANE-NLM plan, Floorplan). The D-PHY stays at (360.00, 362.88) um in R0, so its pins and the
+south pads are where the release has them.
+
+The 68 pads are the release's, with the same cells in the same order on every edge. The north
+and south bond pads keep the release's x, and the north row stands at y = 2999.0 um. The east
+(x = 3415.0 um) and west (x = 105.0 um) rows are spread over the taller edges, pad k of both
+edges at the same height:
+
+=====  =================  =================  =============
+order  east pad           west pad           bond pad y um
+=====  =================  =================  =============
+1      u_pad_vid_data_11  u_pad_vdd_west0    421.0
+2      u_pad_vid_data_10  u_pad_vss_west0    563.0
+3      u_pad_vid_data_9   u_pad_test_mode    704.0
+4      u_pad_vid_data_8   u_pad_scan_en      845.0
+5      u_pad_vid_data_7   u_pad_scan_in_0    987.0
+6      u_pad_iovdd_east0  u_pad_scan_in_1    1128.0
+7      u_pad_vid_data_6   u_pad_scan_in_2    1269.0
+8      u_pad_vid_data_5   u_pad_scan_in_3    1411.0
+9      u_pad_vid_data_4   u_pad_vdd_west1    1552.0
+10     u_pad_vid_data_3   u_pad_vss_west1    1693.0
+11     u_pad_vid_data_2   u_pad_iovss_west0  1835.0
+12     u_pad_iovss_east0  u_pad_scan_out_0   1976.0
+13     u_pad_vid_data_1   u_pad_scan_out_1   2117.0
+14     u_pad_vid_data_0   u_pad_scan_out_2   2259.0
+15     u_pad_vid_fval     u_pad_scan_out_3   2400.0
+16     u_pad_vid_lval     u_pad_vdd_west2    2541.0
+17     u_pad_vid_clk      u_pad_vss_west2    2683.0
+=====  =================  =================  =============
+
+``pads.csv`` in the derivative's hand-off folder holds the whole list in the release's form.
+
+Clocks and throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+The clocks are the release's, clk_core at 115 MHz (8.695 ns) among them. With three lanes the
+core takes 9 core cycles a pixel instead of 13, and the LANES register reports 3 lanes and
+S = 9. The sign-off bench measures the cycles, and its goal holds (cycles - 1) x lanes to at
+most 24, so that one cycle fewer could not hold the 25 search offsets. The figures are those of
+the sign-off record (run berkane3-record-2, which wrote the rows that run make-signoff-1 found
+missing):
+
+==============================  ===============  ===============
+figure                          release 1.1      berkane3
+==============================  ===============  ===============
+lanes                           2                3
+core cycles a pixel             13               9
+lane cycles over the first      24               24
+pixel rate, Mpixel/s            8.847            12.779
+line period (320 x S cycles)    36.17 us         25.04 us
+==============================  ===============  ===============
+
+12.78 Mpixel/s leaves a margin of 66% over the application's 7.68 Mpixel/s. The link can
+deliver a pixel every 4.3 core cycles (BERKANE-NLM plan, Rates), so it still outpaces the slot.
+
+The timing read-back of ``make b3-handoff`` gives these figures for mode func on the
+derivative's views (run b3-handoff-1):
+
+=====================================  ==========  ==========  ==========
+read-back                              slow        typical     fast
+=====================================  ==========  ==========  ==========
+worst setup (video pins), ns           -0.226      -0.196      -0.134
+worst hold, video pins, ns             -0.180      +0.038      +0.199
+spi_mosi, spi_cs_n setup, ns           7.615       7.940       8.133
+spi_mosi, spi_cs_n hold, ns            5.128       5.070       5.035
+spi_miso setup, ns                     4.927       8.252       9.975
+spi_miso hold, ns                      6.830       3.964       2.569
+model, clk_host to vid_clk, ns         5.409       3.246       2.198
+model, clk_core minimum period, ns     7.666       4.693       3.129
+=====================================  ==========  ==========  ==========
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The workload's power is 132.4 mW in the derivative's sign-off figures (run berkane3-signoff-1,
+which run make-signoff-1 matched in its record check), against the release's 108.3 mW. It
+includes the D-PHY's 9.6 mW. Static IR drop is 1.50% of 1.2 V (18.0 mV) on VDD and 1.15%
+(13.8 mV) on VSS in run berkane3-close-1, against the limit of 3% (36 mV). The worst core supply
+pad carries 29.1 mA (u_pad_vss_west1) against its 1,120 mA (run berkane3-checks-1). The drop and
+the pad currents include the D-PHY's 8 mA.
+
+Video output window (berkane3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative misses the 1.0 ns window of the video pins as the release does, by a little more,
+and the miss is listed as an open item of the level. Run berkane3-signoff-1 gives these figures,
+and run make-signoff-1 found the same setup at every corner and the same hold at the slow one:
+
+======================  ========  ========  ========
+slack (ns)              slow      typical   fast
+======================  ========  ========  ========
+setup, 1.0 ns window    -0.235    -0.203    -0.140
+hold, 1.0 ns window     -0.189    +0.031    +0.100
+======================  ========  ========  ========
+
+At the slow corner the pins thus switch up to 1.24 ns after and 1.19 ns before the vid_clk edge,
+counted with the same uncertainty and derates, and a receiver must allow for that. The floor is
+the sum of setup and hold slack for each clk_host edge, which no centering or duty-cycle
+correction of vid_clk can improve on. In run window-floor-b3 it is -0.142 ns for the rising
+edge and -0.325 ns for the falling edge at the slow corner (+0.211 and +0.113 ns typical,
++0.438 and +0.388 ns fast), so the window cannot be met on this layout by moving vid_clk alone
+(run record "Output window of the video pins", Floor per edge on the three-lane derivative).
+
+Density windows (berkane3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PHY stands where it does in the release, so the same windows overlap it and stay under 25%
+in our GDS. The analog team's layout must bring these densities over the PHY's part of each
+window, up to 1.6 points more than for the release on Metal1 to Metal3. The figures come from
+``flow/density_windows.py`` on the derivative's hand-off GDS (run b3-handoff-1):
+
+=======  ========================  =========  ========  =====  ==========
+layer    window (um)               PHY share  our fill  best   PHY brings
+=======  ========================  =========  ========  =====  ==========
+Activ    (400, 0)-(1200, 800)      54.6%      18.2%     18.6%  12.4%
+Activ    (400, 400)-(1200, 1200)   85.4%      4.3%      4.7%   24.3%
+Activ    (400, 800)-(1200, 1600)   35.4%      22.6%     23.3%  6.8%
+Activ    (800, 0)-(1600, 800)      54.6%      18.5%     18.9%  12.0%
+Activ    (800, 400)-(1600, 1200)   85.4%      4.3%      4.6%   24.2%
+Activ    (800, 800)-(1600, 1600)   35.4%      23.6%     24.1%  4.0%
+Activ    (1200, 400)-(2000, 1200)  42.7%      18.9%     19.0%  14.2%
+Metal1   (400, 400)-(1200, 1200)   85.4%      7.8%      8.0%   20.1%
+Metal1   (800, 400)-(1600, 1200)   85.4%      6.8%      6.9%   21.3%
+Metal2   (400, 400)-(1200, 1200)   85.4%      8.0%      8.1%   19.9%
+Metal2   (800, 400)-(1600, 1200)   85.4%      7.8%      8.0%   20.2%
+Metal3   (400, 400)-(1200, 1200)   85.4%      8.4%      8.4%   19.5%
+Metal3   (800, 400)-(1600, 1200)   85.4%      7.5%      7.5%   20.6%
+Metal4   (400, 400)-(1200, 1200)   85.4%      11.2%     11.4%  16.2%
+Metal4   (800, 400)-(1600, 1200)   85.4%      10.3%     10.8%  17.2%
+Metal5   (400, 400)-(1200, 1200)   85.4%      11.6%     11.8%  15.7%
+Metal5   (800, 400)-(1600, 1200)   85.4%      9.4%      9.6%   18.2%
+=======  ========================  =========  ========  =====  ==========
+
+On the GDS of run berkane3-signoff-1, with the first fill, the same script gave the same
+windows to within 0.1 point. That run's DRC also found Metal2 at (800, 800)-(1600, 1600) under
+25% (24.87%), a window that does not overlap the PHY. The derivative's fill now takes a second
+round of free-form fill in windows still under 25%, and in run berkane3-close-1 that window
+passes and the DRC finds only the 17 windows above.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 64 groups of spare cells for changes made in metal alone. Each group
+holds the cells below, named ``spare_<group>_<member>`` (``spare_17_flop``). Every input is tied
+low, so the flop is held in reset with its clock at 0, and no output is connected. The tie nets
+are ``spare_<group>_low_<n>``.
+
+==============  ==================  ================================================
+member          cell                inputs tied to
+==============  ==================  ================================================
+nand_0, nand_1  sg13g2_nand2_1      tie_low_0
+nor_0, nor_1    sg13g2_nor2_1       tie_low_0
+inv             sg13g2_inv_1        tie_low_1
+mux             sg13g2_mux2_1       tie_low_1
+buf             sg13g2_buf_1        tie_low_1
+flop            sg13g2_sdfrbpq_1    tie_low_2 (D, SCD, SCE, CLK and RESET_B)
+tie_low_0 to 2  sg13g2_tielo        none
+==============  ==================  ================================================
+
+The 704 cells add 9,290 um2 (run berkane3-place-1). The flow gives each 200 um bin groups in
+proportion to its placed cell area and stands them at the bin's centre of cell area, so the groups
+sit among the logic in 50 of the bins. ``handoff/spare_list.tcl`` writes ``spare_cells.csv`` from
+the routed database, one row for each spare instance with its group, master, lower-left corner and
+centre in die coordinates (um) and its DEF orientation. Legalization spread each group's cells
+over at most 63 x 23 um. The box of each group's cells in run b3-handoff-1:
+
+=====  =================================  =====  =================================
+group  box (um)                           group  box (um)
+=====  =================================  =====  =================================
+0      (712.8, 1462.9)-(754.6, 1474.2)    32     (1465.0, 1462.9)-(1503.8, 1474.2)
+1      (700.8, 1651.9)-(745.4, 1659.4)    33     (1501.0, 1625.4)-(1537.4, 1636.7)
+2      (705.1, 1848.4)-(748.3, 1856.0)    34     (1651.7, 2419.2)-(1694.9, 2434.3)
+3      (2441.3, 869.4)-(2485.9, 877.0)    35     (1645.0, 1447.7)-(1689.1, 1455.3)
+4      (2451.8, 1031.9)-(2492.2, 1043.3)  36     (1669.0, 1474.2)-(1709.3, 1481.8)
+5      (2442.7, 1447.7)-(2485.4, 1459.1)  37     (1656.5, 1648.1)-(1700.2, 1663.2)
+6      (2472.0, 1474.2)-(2509.9, 1485.5)  38     (1854.7, 669.1)-(1904.2, 676.6)
+7      (2444.6, 1648.1)-(2491.7, 1659.4)  39     (1845.1, 850.5)-(1886.9, 858.1)
+8      (2469.1, 1670.8)-(2515.2, 1678.3)  40     (1868.2, 858.1)-(1912.8, 880.7)
+9      (2455.7, 1844.6)-(2497.4, 1856.0)  41     (1856.2, 1035.7)-(1902.2, 1039.5)
+10     (2652.0, 1462.9)-(2693.3, 1474.2)  42     (1865.3, 1455.3)-(1901.8, 1470.4)
+11     (2647.2, 1644.3)-(2684.6, 1659.4)  43     (1858.1, 1651.9)-(1899.4, 1659.4)
+12     (2671.7, 1674.5)-(2713.4, 1693.4)  44     (2050.6, 521.6)-(2092.3, 533.0)
+13     (2658.2, 1840.9)-(2703.8, 1852.2)  45     (2043.8, 646.4)-(2089.0, 657.7)
+14     (2846.9, 1701.0)-(2900.6, 1716.1)  46     (2069.3, 665.3)-(2111.5, 684.2)
+15     (2861.8, 1852.2)-(2910.7, 1859.8)  47     (2044.8, 842.9)-(2085.6, 858.1)
+16     (3001.9, 1852.2)-(3037.9, 1863.5)  48     (2064.5, 865.6)-(2116.8, 877.0)
+17     (880.3, 2441.9)-(916.8, 2453.2)    49     (2060.2, 1035.7)-(2102.9, 1047.1)
+18     (857.3, 1459.1)-(897.6, 1470.4)    50     (2049.1, 1444.0)-(2083.7, 1459.1)
+19     (843.8, 1644.3)-(879.4, 1663.2)    51     (2066.4, 1470.4)-(2119.2, 1481.8)
+20     (864.5, 1674.5)-(912.5, 1685.9)    52     (2046.7, 1648.1)-(2088.0, 1655.6)
+21     (862.1, 1852.2)-(899.5, 1867.3)    53     (2071.7, 1670.8)-(2131.2, 1685.9)
+22     (1064.6, 2445.7)-(1099.2, 2457.0)  54     (2059.2, 1852.2)-(2101.9, 1859.8)
+23     (1062.2, 1470.4)-(1101.6, 1478.0)  55     (2244.5, 642.6)-(2285.3, 661.5)
+24     (1054.6, 1659.4)-(1110.2, 1667.0)  56     (2269.9, 672.8)-(2311.2, 688.0)
+25     (1057.4, 1856.0)-(1099.2, 1867.3)  57     (2245.9, 846.7)-(2288.6, 858.1)
+26     (1259.0, 2445.7)-(1292.2, 2460.8)  58     (2247.4, 869.4)-(2310.2, 884.5)
+27     (1245.1, 1444.0)-(1292.6, 1455.3)  59     (2260.3, 1031.9)-(2300.2, 1043.3)
+28     (1272.0, 1470.4)-(1308.5, 1481.8)  60     (2261.8, 1466.6)-(2299.2, 1478.0)
+29     (1255.7, 1617.8)-(1297.9, 1629.2)  61     (2242.1, 1648.1)-(2291.0, 1655.6)
+30     (1220.6, 1905.1)-(1260.0, 1912.7)  62     (2267.5, 1670.8)-(2311.7, 1682.1)
+31     (1437.1, 2434.3)-(1475.0, 2441.9)  63     (2265.1, 1840.9)-(2303.5, 1859.8)
+=====  =================================  =====  =================================
+
+A change in metal alone connects spare cells through Metal1 to Metal5 and Via1 to Via4. Every
+layer below Metal1 and the TopMetal grid must come out unchanged, so the change may add, move
+or remove no cell, an antenna diode included, and an antenna violation must be mended in the
+routing. The spare cells and their tie nets are marked do-not-touch, and the edit must clear the
+mark on each cell and net that it changes, because a marked net takes no new pin. The change
+must then redo:
+
+* the Metal1 to Metal5 fill around the new wires, with the density windows above, while the
+  Activ and GatPoly fill stay as they are
+* DRC and the antenna check on the changed layers
+* LVS, in which the unused spare cells keep their open outputs
+* equivalence of the edited netlist against the changed RTL, the unused spare cells aside
+* both scan checks: a spare flop taken into use stays off the chains with its SCD and SCE still
+  tied low, which the checks require, and so is not tested by scan
+* timing of both modes at the three corners on a new extraction
+* the hand-off views, the spare list included, and their read-backs
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make b3-handoff`` writes the release's views (see Hand-off views) from the derivative's routed
+database and reads each back, and adds ``spare_cells.csv``. Its spare check holds the list to the
+routed DEF, every spare instance by name, master, place and orientation, and the groups to the
+layout's settings (64 groups of 11 cells). The netlist read-back also requires both netlists to
+hold every spare cell under its layout name. ``make b3-handoff-check-bad`` shows each read-back
+failing on the release's bad copies, and adds a spare list without one flop and with one cell
+10 um off its place, and a netlist with one spare inverter renamed.
+
+The LEF is 3520 x 3104 um with the release's 48 pins. The GDS and the netlist with physical cells
+hold 266,836 instances, the routed layout's, and 82,260 without the physical cells, the 704 spare
+cells included. 641 drivers have no parasitics, every one of them an output with no load, 512 more
+than the release's 129 by the open outputs of the spare cells. In run b3-handoff-1, at THREADS=4
+beside a sign-off run, ``make b3-handoff`` took 38 s and ``make b3-handoff-check-bad`` 24 s.

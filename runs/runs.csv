@@ -77,3 +77,4 @@ make-signoff-1,010da1e,signoff,3,,,,,,,,,"clean clone, empty build folder, make 
 make-signoff-1-checks,010da1e,checks,3,,,,,,,,,"in the make-signoff-1 clone beside its third run, at 4 threads: make -k b3-checks b3-checks-bad 250 s, make -k eco-checks 80 s, make -k checks checks-bad 218 s on that run's IR map of release 1.0; all exit 0, every bad input failed"
 ci-12,80dff83,ci,2,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels side by side passed in 685 s with an empty HOME, beside make-signoff-1's third sign-off run"
 berkane3-units-1,5e19d74,synthesis by unit,3,67078,,,,,,,,"make b3-unit-size: the derivative's RTL with every module kept, cells and flops by unit in runs/unit_size_b3.csv; 920 cells over the flat 66158, the same 11830 flops; every constraint query finds as many objects as in the flat run"
+b3-handoff-1,ad43348,handoff,3,,,-0.226,,-0.180,,,,"make b3-handoff 38 s and b3-handoff-check-bad 24 s at THREADS=4 on the derivative's layout built by make signoff SIGNOFF_LEVELS=berkane3 (routed DEF MD5 b72428b1...): every read-back passed, every bad copy failed; 704 spare cells in 64 groups of 11 listed; density windows by flow/density_windows.py on its GDS (17 windows over the PHY)"
