@@ -78,3 +78,4 @@ make-signoff-1-checks,010da1e,checks,3,,,,,,,,,"in the make-signoff-1 clone besi
 ci-12,80dff83,ci,2,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels side by side passed in 685 s with an empty HOME, beside make-signoff-1's third sign-off run"
 berkane3-units-1,5e19d74,synthesis by unit,3,67078,,,,,,,,"make b3-unit-size: the derivative's RTL with every module kept, cells and flops by unit in runs/unit_size_b3.csv; 920 cells over the flat 66158, the same 11830 flops; every constraint query finds as many objects as in the flat run"
 b3-handoff-1,ad43348,handoff,3,,,-0.226,,-0.180,,,,"make b3-handoff 38 s and b3-handoff-check-bad 24 s at THREADS=4 on the derivative's layout built by make signoff SIGNOFF_LEVELS=berkane3 (routed DEF MD5 b72428b1...): every read-back passed, every bad copy failed; 704 spare cells in 64 groups of 11 listed; density windows by flow/density_windows.py on its GDS (17 windows over the PHY)"
+berkane3-close-1,9fc8fa4,signoff,3,66121,,-0.235,,-0.189,0,17,,"make signoff SIGNOFF_LEVELS=berkane3 THREADS=8 in the working checkout, sign-off 1.6d: layout 11 min, sign-off 106 min SIGNOFF OPEN with 28 passed (slack: video window; routing top_layer and drc 17 PHY windows, tool: rows); Metal2 (800,800) passes with the second fill round; record 20 of 20; die-area goal passes; own checks and bad inputs exit 0"
