@@ -3,8 +3,8 @@ Closing run of the three-lane level
 
 Run berkane3-close-1 is ``make signoff SIGNOFF_LEVELS=berkane3 THREADS=8`` in the working
 checkout at commit ``9fc8fa4`` (sign-off 1.6d), which adds the level's die-area goal of
-10,926,080 um2 to the limits. The make rebuilt the derivative's layout from its scan-stitch stage on
-(08:16 to 08:27, routed DEF MD5 ``b72428b1d48e1c832cdb96c708a74e57``, the fill with its second
+10,926,080 um2 to the limits. The make rebuilt the derivative's layout from its floorplan
+(08:15 to 08:27, routed DEF MD5 ``b72428b1d48e1c832cdb96c708a74e57``, the fill with its second
 round), ran the level's sign-off from 08:37 to 10:23 (106 minutes) and then the own checks and
 their bad inputs (``make -k b3-checks b3-checks-bad``, to 10:27). The commits made while it ran
 changed documents, the hand-off scripts and the pending reasons only; the layout and the RTL were

@@ -79,3 +79,6 @@ ci-12,80dff83,ci,2,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels 
 berkane3-units-1,5e19d74,synthesis by unit,3,67078,,,,,,,,"make b3-unit-size: the derivative's RTL with every module kept, cells and flops by unit in runs/unit_size_b3.csv; 920 cells over the flat 66158, the same 11830 flops; every constraint query finds as many objects as in the flat run"
 b3-handoff-1,ad43348,handoff,3,,,-0.226,,-0.180,,,,"make b3-handoff 38 s and b3-handoff-check-bad 24 s at THREADS=4 on the derivative's layout built by make signoff SIGNOFF_LEVELS=berkane3 (routed DEF MD5 b72428b1...): every read-back passed, every bad copy failed; 704 spare cells in 64 groups of 11 listed; density windows by flow/density_windows.py on its GDS (17 windows over the PHY)"
 berkane3-close-1,9fc8fa4,signoff,3,66121,,-0.235,,-0.189,0,17,,"make signoff SIGNOFF_LEVELS=berkane3 THREADS=8 in the working checkout, sign-off 1.6d: layout 11 min, sign-off 106 min SIGNOFF OPEN with 28 passed (slack: video window; routing top_layer and drc 17 PHY windows, tool: rows); Metal2 (800,800) passes with the second fill round; record 20 of 20; die-area goal passes; own checks and bad inputs exit 0"
+ci-13,5d95d3b,ci,3,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels side by side passed in 863 s with an empty HOME, beside the release-2.0 run"
+release-2.0,5d95d3b,signoff,3,66121,1476602,-0.235,,-0.189,0,17,,"clean clone, empty build folder: make signoff SIGNOFF_LEVELS=berkane3 SIGNOFF_OPTIONS=--record THREADS=8 8640 s, SIGNOFF OPEN 26 passed, every failure pending, record wrote 18 figures equal to runs/signoff.csv; own checks exit 0; make b3-handoff and b3-handoff-check-bad 48 s, exit 0; routed DEF MD5 b72428b1...; release DEFs rebuilt equal release-1.1b's MD5"
+release-views-2.0,5d95d3b,handoff,2,,,,,,,,,"in the release-2.0 clone, make eco-handoff with the hand-off scripts of 30fa784 and of 5d95d3b on release 1.1's rebuilt layout: every view byte for byte the same, both read-backs passed (38 and 42 s at 4 threads)"

@@ -12,13 +12,14 @@ as `berkane`, release 1.1, an ECO of its SPI port on release 1.0's routed databa
 
 <img src="runs/berkane3_chip.png" width="360" alt="routed chip of the three-lane derivative">
 
-*The routed three-lane chip (run berkane3-route-1, whose routing the closing run keeps): the D-PHY in the southwest corner, four rows of three
-SRAM strips, channel 2 at 650 um with the filter's three lanes.*
+*The routed chip of release 2.0 (run release-2.0, whose routed DEF and picture equal those of
+runs berkane3-close-1 and berkane3-route-1's drawing): the D-PHY in the southwest corner, four rows of three SRAM
+strips, channel 2 at 650 um with the filter's three lanes.*
 
 ## Targets
 
-Release 1.1 figures are from run release-1.1b and release 2.0 figures from run berkane3-close-1,
-unless a cell names another run. Both are recorded under [runs/](runs/), with the main figures
+Release 1.1 figures are from run release-1.1b and release 2.0 figures from run release-2.0,
+whose record equals that of the closing run berkane3-close-1, unless a cell names another run. Both are recorded under [runs/](runs/), with the main figures
 in [runs/signoff.csv](runs/signoff.csv), to which later sign-off runs are held.
 
 | target | specification | release 1.1 (2 lanes) | release 2.0 (3 lanes) |
@@ -26,7 +27,7 @@ in [runs/signoff.csv](runs/signoff.csv), to which later sign-off runs are held.
 | pixel rate | >= 7.68 Mpixel/s (2 lanes), >= 12.77 (3 lanes) | 8.85 Mpixel/s, 13 cycles a pixel | 12.78 Mpixel/s, 9 cycles a pixel |
 | lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | 3 x 8 = 24 |
 | column-sum read to the accumulators | at most 8 core cycles | 8, held by an RTL assertion in every bench run | 8, as release 1.1 |
-| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | +1.073 ns (berkane3-signoff-1; routing unchanged since) |
+| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | +1.073 ns (berkane3-signoff-1, same routed DEF) |
 | hold, every mode and corner, outside the video pins | >= 0 | +0.074 ns | +0.100 ns (berkane3-signoff-1) |
 | output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225 ns, hold -0.169 ns (slow) | missed: setup -0.235 ns, hold -0.189 ns (slow) |
 | cells | about 31,000 estimated; planned 60,000 (2 lanes), 66,000 (3 lanes); at most 62,000 and 134,000 | 60,309 synthesized | 66,121 synthesized, 82,145 placed with 704 spare cells |
@@ -51,11 +52,15 @@ the lane count as the top's default in a copy ([berkane3/](berkane3/)), so no RT
 the release's flow lays it out with a settings file of its own
 ([flow/berkane3.tcl](flow/berkane3.tcl)): a die 71 um taller, channel 2 at 650 um, and 64 groups
 of spare cells. Its fill takes a second round where a metal window is still under 25%, which
-closed the one density window of its own that the first pass missed. The closing run,
-berkane3-close-1, ends **SIGNOFF OPEN** with every failure on the pending list, the releases'
-classes only ([runs/berkane3_closing.rst](runs/berkane3_closing.rst)). Its release run is a
-clean clone of the release commit with an empty build folder, `make signoff
-SIGNOFF_LEVELS=berkane3 SIGNOFF_OPTIONS=--record` and `make b3-handoff`.
+closed the one density window of its own that the first pass missed. Release 2.0 is
+commit `5d95d3b`. Its release run, release-2.0, is a clean clone of that commit with an empty
+build folder: `make signoff SIGNOFF_LEVELS=berkane3 SIGNOFF_OPTIONS=--record` (144 minutes) and
+`make b3-handoff`. It ends **SIGNOFF OPEN** with every failure on the pending list, the
+releases' classes only, and every hand-off view read back
+([runs/release_2_0.rst](runs/release_2_0.rst); the closing run before it,
+[runs/berkane3_closing.rst](runs/berkane3_closing.rst)). In the same clone the releases' routed
+DEFs were rebuilt equal to release-1.1b's, so levels `berkane` and `berkane_eco` keep
+release-1.1b's sign-off.
 
 **Release 1.1** is commit `536db91`, tagged `v1.1` where the tag was kept. It changes only the
 SPI port: with clk_core stopped, release 1.0 let a second SPI access cancel the first, and
@@ -97,8 +102,10 @@ listed in [signoff/pending](signoff/pending) with its figure and reason (Open, b
   chains, the four-state reset run, the DDR order check, the byte-clock insertion delay, the
   floorplan and pad list, the supply pads' current and the top-layer check.
 - The plan's size is corrected from the design (plan, Size): the requirements' count of about
-  31,000 cells is an estimate, and the design is about twice it at every lane count, most of
-  the difference in the tables held in flops with a read multiplexer for each tap or lane (14,149 cells at three lanes), the per-offset column-sum registers (13,237) and the window with its border views (9,222), counted by unit in run berkane3-units-1.
+  31,000 cells is an estimate, and the design is about twice it at every lane count. Most of
+  the difference lies in the tables held in flops with a read multiplexer for each tap or lane
+  (14,149 cells at three lanes), the per-offset column-sum registers (13,237) and the window
+  with its border views (9,222), counted by unit in run berkane3-units-1.
 
 ## Open
 
@@ -122,7 +129,8 @@ Each item stands in [signoff/pending](signoff/pending) for every level it touche
 - **A whole `make signoff` over the three levels outlasts a working session** (about 6.6 hours
   under sign-off 1.6d, run make-signoff-1), because one single-threaded DRC deck takes about 100
   minutes a level and two runs do not fit the memory side by side. The levels are run in
-  separate sessions with `SIGNOFF_LEVELS` ([runs/make_signoff_three_levels.rst](runs/make_signoff_three_levels.rst)).
+  separate sessions with `SIGNOFF_LEVELS`
+  ([runs/make_signoff_three_levels.rst](runs/make_signoff_three_levels.rst)).
 
 ## Known weaknesses
 
@@ -142,7 +150,14 @@ Not counted by sign-off, or found by reasoning:
   The column sums are exercised only by the bench runs, which compare every tap of every pixel
   that leaves the video port with the reference model.
 - Sign-off's logic check rests 161 of release 2.0's 38,963 compare points, the lane products,
-  on 20,000 random cycles instead of a proof (121 of 36,914 at release 1.0). The project's equivalence run in CI (`make b3-equiv-place`, and `make equiv-place` for release 1.0) proves the placed netlist, scan included, equal to the RTL as a whole, with no compare point left to simulation: a one-way sequential claim with scan_en held at 0, clock and reset glitches not looked for, and the 57 macros and pads compared at their pins. It covers the placed netlist, not the routed one; the clock tree, the repair buffers and the ECO stage that follow placement are held to the RTL only by sign-off's logic check.
+  on 20,000 random cycles instead of a proof (121 of 36,914 at release 1.0). The project's
+  equivalence run in CI (`make b3-equiv-place`, and `make equiv-place` for release 1.0) does
+  prove them, for the placed netlist only. It proves that netlist, scan included, equal to the
+  RTL as a whole with no point left to simulation, as a one-way sequential claim (every power-up
+  of the netlist acts as some power-up of the RTL) with scan_en held at 0, glitches on clocks
+  and resets not looked for, and 57 macros and pads compared at their pins. The clock tree,
+  repair buffers and ECO stage that follow placement are held to the RTL by sign-off's logic
+  check alone, with the lane products on random cycles.
 - Only one SPI access is carried out between a chip reset and the start of clk_core (release
   1.0 lost the first of two; releases 1.1 and 2.0 ignore the later ones visibly, design review,
   finding 13).
@@ -184,7 +199,7 @@ Release 2.0 applies the same patch and sets the lane count to three in a copy
     make handoff-check-bad b3-handoff-check-bad   # each read-back on a bad copy, which it must fail
     make checks b3-checks   # the own checks on a layout (checks-bad, b3-checks-bad: bad inputs)
     make window-report b3-window-report   # the video output window per corner and host-clock edge
-    make b3-synth-units # release 2.0's synthesis with the hierarchy kept, cells and flops by unit
+    make b3-unit-size   # release 2.0's synthesis with the hierarchy kept, cells and flops by unit
 
 The project needs the installed `signoff` command, which is its sign-off, OpenROAD, Verilator,
 KLayout, Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout,
