@@ -12,9 +12,9 @@ as `berkane`, release 1.1, an ECO of its SPI port on release 1.0's routed databa
 
 <img src="runs/berkane3_chip.png" width="360" alt="routed chip of the three-lane derivative">
 
-*The routed chip of release 2.0 (run release-2.0, whose routed DEF and picture equal those of
-runs berkane3-close-1 and berkane3-route-1's drawing): the D-PHY in the southwest corner, four rows of three SRAM
-strips, channel 2 at 650 um with the filter's three lanes.*
+*The routed chip of release 2.0, as drawn by run release-2.0 (the same picture as runs
+berkane3-route-1 and berkane3-close-1): the D-PHY in the southwest corner, four rows of three
+SRAM strips, channel 2 at 650 um with the filter's three lanes.*
 
 ## Targets
 
