@@ -67,6 +67,15 @@ equiv-place: $(FLOW_DIR)/place.odb
 		> $(FLOW_DIR)/equiv_job.log 2>&1 || (tail -20 $(FLOW_DIR)/equiv_job.log; exit 1)
 	cd "$$(realpath $(FLOW_DIR)/equiv)" && $(EQUIV) --config job.yaml
 
+# The netlist of a change made on a routed database, written by its ECO stage.
+.PHONY: equiv-eco
+EQUIV_ECO_DIR ?= $(FLOW_DIR)/equiv
+equiv-eco: $(FLOW_DIR)/eco.v
+	mkdir -p $(EQUIV_ECO_DIR)
+	$(SYNTH_ENV) EQUIV_NETLIST=$(FLOW_DIR)/eco.v EQUIV_DIR=$(EQUIV_ECO_DIR) $(SYNTH) tools/equiv.tcl \
+		> $(EQUIV_ECO_DIR)/job.log 2>&1 || (tail -20 $(EQUIV_ECO_DIR)/job.log; exit 1)
+	cd "$$(realpath $(EQUIV_ECO_DIR))" && $(EQUIV) --config job.yaml
+
 # A missing tool stops the run here rather than half way.
 .PHONY: tools-present
 tools-present:
