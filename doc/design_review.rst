@@ -10,9 +10,11 @@ made before its RTL from the interface specification and the change's plan alone
 30 from a mutant that survived the testbench at release 1.1's level. Findings 31 to 35 come
 from a review of the three-lane derivative (level berkane3) from the requirements, the plan and
 its derivative section, the RTL and the first synthesis at three lanes, made before its layout,
-and finding 36 from the derivative's sign-off configuration. Every row gives the failing case,
-its severity, the fix that the design or the plan carries or the reason for none, and the test
-or run of this project that covers it.
+and finding 36 from the derivative's sign-off configuration. Findings 37 to 41 come from a
+reading of release 2.0's function at its pins, made from the interface specification against
+its RTL by reading only, and each was then confirmed by its bench run. Every row gives the
+failing case, its severity, the fix that the design or the plan carries or the reason for none,
+and the test or run of this project that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +360,60 @@ or run of this project that covers it.
        rtl/ is unchanged.
      - sign-off goals bench_lanes, lane_cycles_over_first and pixel_rate_mpix at level berkane3
        (run berkane3-signoff-1: 3 lanes, 9 cycles, 12.78 Mpixel/s)
+   * - 37
+     - An output reset that begins and ends between two lines of a frame goes unreported. The
+       core starts no line while the reset lasts, so the output queue sets neither its frame
+       drop nor output_dropped. The frame's remaining lines then enter the output FIFO and the
+       video port discards them while idle, so the pins are right, but STATUS.output_dropped
+       stays 0 and the frame's last pixel still sets frame_done and counts in FRAME_COUNT. A
+       line leaves in about 12.8 us of a 25 us line period at three lanes, so about half of all
+       short output resets land between lines.
+     - serious
+     - Release 2.1, a change in metal on release 2.0's spare cells. The output queue drops the
+       rest of a frame and sets output_dropped whenever the output is in reset while the
+       frame's lines are being released, and a frame dropped this way sets no frame_done when
+       its last pixel enters the FIFO. The interface specification gives one outcome for a
+       reset at any point of a frame (Clock domains and resets).
+     - bench run test=reset_out_gap, which fails on release 2.0's RTL and passes on release
+       2.1's; the sign-off of level berkane3_eco
+   * - 38
+     - Only the first packet of an HS burst is decoded. A header is recognised only in the first
+       byte pair after the sync, and after a short packet or a line's CRC pair the receiver
+       returns to idle. A sensor that sends frame start and line 0 in one burst loses line 0,
+       so the frame has 239 lines and is aborted at its frame end, and no whole frame leaves
+       the chip. CSI-2 allows several packets in one transmission.
+     - serious for interoperability
+     - The interface specification (Video input) requires each packet in its own HS burst and
+       gives what the receiver does otherwise. Decoding later packets needs a 16-bit byte count
+       to pass over packets of other types, which is beyond a change in metal, so this is a
+       listed weakness of every release.
+     - bench run test=burst_packets
+   * - 39
+     - A frame cut by a receiver reset never closes while CONTROL.enable is 0. The receiver
+       queues a frame start only while enable is 1, so the core's frame stays open, vid_fval
+       stays high and STATUS.frame_abort is not set until a core reset or a frame start taken
+       with enable 1, against the specification's outcome of a receiver reset.
+     - serious
+     - Release 2.1, a change in metal on release 2.0's spare cells. The receiver queues every
+       frame start whatever enable is, and the core closes an open frame as an abort and then
+       ignores the start while enable is 0.
+     - bench run test=reset_rx_disabled, which fails on release 2.0's RTL
+   * - 40
+     - The specification gave the two-lane values where the three-lane chip differs. LANES
+       reads 0x00000903 at three lanes, not 0x00000D02, and the shortest line period is
+       25.04 us at 9 cycles a pixel, not 36.17 us at 13.
+     - moderate
+     - The interface specification gives the values of both builds (Registers).
+     - the read of LANES in every bench run of level berkane3_eco, against 0x00000903
+   * - 41
+     - With clk_core stopped while a line leaves the pins, the video port pads the missing
+       pixels with zeros and ends the line at 640 host cycles, but it does not discard that
+       line's late words. They start the next line, every later line of the frame is shifted,
+       and the frame's last words can be stranded with vid_fval high until the next frame's
+       words arrive.
+     - moderate
+     - The interface specification (Video output) requires clk_core to run while a frame leaves
+       the output and gives the outcome otherwise, the next frame included. Discarding the late
+       words needs a count of missing words (about nine flops and an adder), which is beyond a
+       change in metal, so this is a listed weakness of every release.
+     - bench run test=core_clock_stop

@@ -132,14 +132,20 @@ file is held in reset by a stopped clk_core (see Accesses while clk_core is stop
    * - receiver (rx_reset)
      - Bytes from the D-PHY are ignored and the input FIFO is emptied. A frame that was being
        received gets no further lines. The core closes it as an abort (STATUS.frame_abort) when
-       the next frame start arrives, and the frame stays open at the output until then. After
-       the release the receiver waits for a frame start. A burst that starts in the first byte
-       clock after the release is received.
+       the next frame start arrives, whether CONTROL.enable is 1 or 0, and the frame stays open
+       at the output until then. After the release the receiver waits for a frame start. A
+       burst that starts in the first byte clock after the release is received.
    * - output (out_reset)
-     - vid_data, vid_lval and vid_fval are low; vid_clk keeps running. The core drops finished
-       lines instead of stalling and sets STATUS.output_dropped. The rest of the frame that was
-       being sent is dropped as well. After the release the output starts again with the next
-       frame whose first line the core finishes.
+     - vid_data, vid_lval and vid_fval are low, and vid_clk keeps running. A frame is being sent
+       from the start of its first line at the output until its last pixel enters the output
+       FIFO, when STATUS.frame_done is set. An output reset at any point in that time, inside a
+       line or between two lines, drops the rest of the frame at the pins and sets
+       STATUS.output_dropped, and the frame sets no frame_done and is not counted in
+       FRAME_COUNT. While the reset lasts the core drops finished lines instead of stalling. An
+       output reset after a frame's last pixel has entered the FIFO cuts the pixels still
+       waiting there (at most 8) at the pins. That frame has already been counted, and
+       output_dropped is not set for it. After the release the output starts again with the
+       next frame whose first line the core finishes.
    * - core (core_reset)
      - The filter pipeline, the line store, the output queue and the frame state are cleared,
        together with the receiver and the output. Registers and tables keep their values.
@@ -150,6 +156,16 @@ file is held in reset by a stopped clk_core (see Accesses while clk_core is stop
        spi_cs_n.
    * - chip (rst_n)
      - Everything, registers and tables included, returns to its reset value.
+
+Releases 1.0 to 2.0 drop the rest of a frame only when the core has a pixel of it to pass on
+while the output is in reset. A reset that begins and ends between two lines of a frame sets no
+STATUS bit, the rest of the frame is discarded at the pins, and a frame whose last pixel enters
+the FIFO after the release still sets frame_done and counts in FRAME_COUNT (design review,
+finding 37).
+
+Releases 1.0 to 2.0 pass a frame start to the core only while CONTROL.enable is 1. A frame cut
+by a receiver reset then stays open, with vid_fval high and no frame_abort, until a core reset
+or a frame start taken with enable 1 (design review, finding 39).
 
 SPI
 ---
@@ -325,8 +341,27 @@ and ignore writes.
      - see Tables
      - [19:8] base, [7:0] slope
 
-LANES reads 0x00000D02 in this chip (2 lanes, 13 core cycles per slot). The fields follow the
-LANES parameter of the build (2 to 4), with 25 / LANES rounded up cycles per slot.
+LANES gives the build's candidate lanes and its core cycles per pixel slot S, which is 25
+divided by the lanes, rounded up. S sets the shortest line period that the sensor may use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - releases
+     - LANES
+     - S
+     - shortest line period at 115 MHz
+   * - 2
+     - 1.0, 1.1
+     - 0x00000D02
+     - 13
+     - 36.17 us
+   * - 3
+     - 2.0, 2.1
+     - 0x00000903
+     - 9
+     - 25.04 us
 
 CONTROL fields:
 
@@ -338,7 +373,8 @@ CONTROL fields:
      - meaning
    * - 0
      - enable
-     - frames are accepted; a frame start while 0 is ignored with its frame
+     - frames are accepted. A frame start while 0 closes an open frame as an abort
+       (STATUS.frame_abort) and is then ignored with its frame.
    * - 1
      - rx_reset
      - holds the byte domain and the input FIFO in reset
@@ -399,10 +435,11 @@ whose IRQ_ENABLE bit is 1. An event in the same cycle as the clearing write leav
    * - 10
      - frame_done
      - the last pixel of a frame entered the output FIFO, at most 8 pixels before it leaves
-       the pins
+       the pins, and no output reset came while the frame was being sent
    * - 11
      - output_dropped
-     - finished pixels were dropped while the output was in reset
+     - an output reset came while a frame was being sent, and the rest of the frame was
+       dropped (see Clock domains and resets)
 
 Tables
 ------
@@ -451,8 +488,16 @@ interleaved (tap 0 to tap 3 of pixel 0, then pixel 1), two 12-bit samples in thr
 RAW12 packs them. Packets of other data types or virtual channels are ignored. The header ECC
 corrects one bit and detects two. The payload CRC-16 is checked at the end of the line.
 
+The sensor must send each packet in its own HS burst. The receiver decodes only the first
+packet after the sync of a burst, so any further packet in the same burst is ignored with its
+payload and sets no STATUS bit. A frame start lost this way loses its frame. Its lines are
+ignored, or dropped with STATUS.extra_line when they follow a complete frame whose frame end
+was lost as well. A lost line moves the frame's later lines up one row, and the frame is
+aborted when its frame end or the next frame start arrives (STATUS.early_frame_end and
+STATUS.frame_abort). A lost frame end after 240 lines changes nothing.
+
 A frame holds exactly 240 lines. The sensor must keep its line period at least 320 x S core
-cycles (36.17 us at S = 13 and 115 MHz) and its frame blanking at least four line periods.
+cycles (see LANES in Registers) and its frame blanking at least four line periods.
 The filtered frame leaves the output about three line periods after its last line arrives.
 
 Video output
@@ -485,6 +530,16 @@ wait in an output queue of 1,536 pixels (4.8 lines) and cross to clk_host throug
 FIFO. A line starts at the port once four of its pixels wait in that FIFO. Lines follow at the
 sensor's line period.
 
+clk_core must run while a frame leaves the output. If it stops while a line is at the pins, the
+port sends zero taps for each pixel that has not reached the output FIFO in time and still ends
+the line after 640 clk_host cycles. The missed pixels are not discarded. They reach the FIFO
+once clk_core runs again and start the next line at the pins, so every later line of the frame
+is shifted by them, or padded with zeros again where the FIFO runs dry, and the frame can show
+more than 240 lines. If a line ends with fewer than four of the frame's pixels left, they wait
+with vid_fval high until the next frame's first pixels arrive, then leave as one more line
+padded with zeros before vid_fval falls. The next frame follows whole. STATUS.frame_done and
+FRAME_COUNT count the cut frame as usual.
+
 Errors
 ------
 
@@ -506,11 +561,11 @@ Errors
    * - two-bit header error or start-of-transmission error outside a frame
      - The cause's STATUS bit is set. Nothing else changes.
    * - receiver reset inside a frame
-     - The frame is aborted as above when the next frame start arrives, and
-       STATUS.frame_abort is set.
+     - The frame is aborted as above when the next frame start arrives, whether
+       CONTROL.enable is 1 or 0, and STATUS.frame_abort is set.
    * - frame start inside a frame
-     - The open frame is aborted as above and the new frame starts. STATUS.early_frame_end and
-       STATUS.frame_abort are set.
+     - The open frame is aborted as above. STATUS.early_frame_end and STATUS.frame_abort are
+       set. The new frame starts if CONTROL.enable is 1 and is ignored otherwise.
    * - a 241st line
      - Dropped. STATUS.extra_line is set.
    * - other data type or virtual channel
@@ -539,8 +594,8 @@ Requests that meet
        already read for the row it replaces
    * - output queue full
      - never happens in normal operation, because the queue holds 4.8 lines and a line leaves
-       in about a third of a line period. The core would hold back its next slot rather than
-       overwrite a queued pixel.
+       the pins in 12.8 us, about half the shortest line period at three lanes. The core would
+       hold back its next slot rather than overwrite a queued pixel.
    * - SPI access while a domain is in reset
      - registers and tables are in the core domain and answer as usual; a write of
        CONTROL takes effect as for any write
