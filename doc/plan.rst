@@ -724,6 +724,39 @@ configuration. They stay out of the scan chains, and the project's scan checks r
 scan data and enable to come from a tie-low cell. Every figure of the derivative counts them
 apart from the function's cells.
 
+Metal-only change of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 mends two faults of release 2.0 on its spare cells (design review, findings 37 and
+39). Both are next-state changes of existing registers, so no flop is needed:
+
+=======================  ===========================================  =====
+register                 next state                                   gates
+=======================  ===========================================  =====
+output_dropped           old next state, or output_ready low and      NAND2,
+                         release_row != 0 (cut_frame)                 MUX2
+drop_frame               the same, unless the queue is drained        MUX2
+frame_done               old next state and not drop_frame            INV, NOR2
+start_pending (receiver) set by frame_start instead of start_accept   INV
+=======================  ===========================================  =====
+
+A MUX2 on cut_frame's complement gives "old or cut_frame" with no constant, because output_ready
+low is 1 whenever cut_frame is. release_row != 0, output_ready low, the complement of
+drain_ready, frame_start and the three old next states all exist as nets of release 2.0's
+netlist, so the change takes six spare cells from at least two groups and no existing gate loses
+its function.
+
+Estimate of the nets rerouted, made before the first ECO run:
+
+* nets whose pins change: the six new nets of the spare outputs, the three old next states and
+  the receiver's accept net, which move to the spares' inputs, the five existing nets that gain
+  a spare input (output_ready low, release_row != 0, drain_ready low, drop_frame, frame_start),
+  and up to six tie-low nets that lose inputs, so 21 at most
+* their neighbours, which the router may draw anew where a new wire needs their tracks, as many
+  again
+
+The goal for nets rerouted is therefore at most 45, with cells added, removed and moved at 0.
+
 Power
 -----
 
