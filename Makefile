@@ -7,6 +7,7 @@ include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
 include berkane3/berkane3.mk
+include berkane3/berkane3_eco.mk
 
 SIGNOFF = signoff run signoff/berkane.toml
 SIGNOFF_OUT = build/signoff
@@ -46,12 +47,12 @@ early: $(FLOW_DIR)/place.def
 # about 27 GB while its DRC starts. With --record each run renews its own level's rows of
 # runs/signoff.csv. SIGNOFF_LEVELS narrows it to some levels, with only their layouts and checks:
 # the three levels take longer than a working session (README, Use).
-SIGNOFF_LEVELS = berkane3 berkane_eco berkane
-signoff_command = $(if $(filter berkane,$(1)),$(SIGNOFF),$(if $(filter berkane_eco,$(1)),$(SIGNOFF_ECO),$(SIGNOFF_B3)))
+SIGNOFF_LEVELS = berkane3_eco berkane3 berkane_eco berkane
+signoff_command = $(if $(filter berkane,$(1)),$(SIGNOFF),$(if $(filter berkane_eco,$(1)),$(SIGNOFF_ECO),$(if $(filter berkane3_eco,$(1)),$(SIGNOFF_B3E),$(SIGNOFF_B3))))
 signoff_level = $(call signoff_command,$(1)) -j 12 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
 	> $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).exit
 signoff_layouts = $(if $(filter berkane berkane_eco,$(SIGNOFF_LEVELS)),release-layouts) \
-	$(if $(filter berkane3,$(SIGNOFF_LEVELS)),b3-layout)
+	$(if $(filter berkane3_eco,$(SIGNOFF_LEVELS)),b3e-layout $(B3E_NETLIST),$(if $(filter berkane3,$(SIGNOFF_LEVELS)),b3-layout))
 
 .PHONY: layouts release-layouts
 layouts:
@@ -61,7 +62,7 @@ release-layouts: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png $(SYNTH_NETLI
 
 signoff:
 	[ -n "$(strip $(SIGNOFF_LEVELS))" ] || { echo "no sign-off level given"; exit 1; }
-	for level in $(SIGNOFF_LEVELS); do case $$level in berkane|berkane_eco|berkane3) ;; \
+	for level in $(SIGNOFF_LEVELS); do case $$level in berkane|berkane_eco|berkane3|berkane3_eco) ;; \
 		*) echo "no sign-off level $$level"; exit 1;; esac; done
 	$(MAKE) -j 2 $(signoff_layouts)
 	mkdir -p $(SIGNOFF_OUT)
@@ -71,6 +72,7 @@ signoff:
 			berkane) $(call signoff_level,berkane);; \
 			berkane_eco) $(call signoff_level,berkane_eco);; \
 			berkane3) $(call signoff_level,berkane3);; \
+			berkane3_eco) $(call signoff_level,berkane3_eco);; \
 		esac; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$$level.log; done
 	for level in $(SIGNOFF_LEVELS); do \
@@ -78,6 +80,7 @@ signoff:
 			berkane) $(MAKE) -k checks checks-bad;; \
 			berkane_eco) $(MAKE) -k eco-checks;; \
 			berkane3) $(MAKE) -k b3-checks b3-checks-bad;; \
+			berkane3_eco) $(MAKE) -k b3e-checks;; \
 		esac; echo $$? > $(SIGNOFF_OUT)/$${level}_checks.exit; done
 	for level in $(SIGNOFF_LEVELS); do \
 		for result in $$level $${level}_checks; do [ "$$(cat $(SIGNOFF_OUT)/$$result.exit)" = 0 ] || exit 1; done; done
