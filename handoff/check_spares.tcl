@@ -16,16 +16,27 @@ if {$spare_group_count == 0} {
 }
 
 # ROUTED LAYOUT
+# A spare whose output pin stands in a net of the DEF is taken into use.
 set units 1
 set in_components 0
+set in_nets 0
 set placed [dict create]
+set driving [dict create]
 set def [open $def_file]
 while {[gets $def line] >= 0} {
   if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
   } elseif {[string match "COMPONENTS *" $line]} {
     set in_components 1
   } elseif {[string match "END COMPONENTS*" $line]} {
+    set in_components 0
+  } elseif {[string match "NETS *" $line]} {
+    set in_nets 1
+  } elseif {[string match "END NETS*" $line]} {
     break
+  } elseif {$in_nets} {
+    foreach {match name} [regexp -all -inline {\( (spare_[0-9]+_[a-z_0-9]+) (?:X|Y|Q) \)} $line] {
+      dict set driving $name 1
+    }
   } elseif {$in_components && [regexp {^\s*- (spare_\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} \
              $line -> name master x y orient]} {
     dict set placed $name [list $master [expr {$x / double($units)}] [expr {$y / double($units)}] $orient]
@@ -38,13 +49,19 @@ if {[dict size $placed] == 0} {
 }
 
 # LIST
+# The state column, which marks the spares in use, is there only after a change in metal.
 set columns {group instance master x_um y_um centre_x_um centre_y_um orientation}
 set list [open $list_file]
-if {[gets $list header] < 0 || [split $header ,] ne $columns} {
-  fail "$list_file does not start with the columns [join $columns ,]"
+set with_state 0
+if {[gets $list header] >= 0 && [split $header ,] eq [concat $columns state]} {
+  set with_state 1
+  lappend columns state
+} elseif {[split $header ,] ne $columns} {
+  fail "$list_file does not start with the columns [join $columns ,] (and state)"
   finish spares
 }
 set listed [dict create]
+set states [dict create]
 set bad_rows {}
 while {[gets $list line] >= 0} {
   set fields [split $line ,]
@@ -52,12 +69,15 @@ while {[gets $list line] >= 0} {
     lappend bad_rows $line
     continue
   }
-  lassign $fields group name master x y centre_x centre_y orient
+  lassign $fields group name master x y centre_x centre_y orient state
   if {![regexp "^spare_${group}_" $name] || [dict exists $listed $name]} {
     lappend bad_rows $line
     continue
   }
   dict set listed $name [list $master $x $y $centre_x $centre_y $orient]
+  if {$with_state} {
+    dict set states $name $state
+  }
 }
 close $list
 if {[llength $bad_rows] > 0} {
@@ -103,6 +123,31 @@ if {[llength $differ] > 0} {
 }
 if {[llength $missing] == 0 && [llength $extra] == 0 && [llength $differ] == 0 && [llength $bad_rows] == 0} {
   pass "[dict size $listed] rows, every spare instance of the routed layout at its master, place and orientation"
+}
+
+# SPARES IN USE
+if {$with_state} {
+  set wrong_state {}
+  set taken 0
+  dict for {name state} $states {
+    if {[regexp {^spare_[0-9]+_tie_} $name]} {
+      set expected tie
+    } elseif {[dict exists $driving $name]} {
+      set expected taken
+    } else {
+      set expected free
+    }
+    if {$state ne $expected} {
+      lappend wrong_state "$name $state, the layout's $expected"
+    } elseif {$state eq "taken"} {
+      incr taken
+    }
+  }
+  if {[llength $wrong_state] > 0} {
+    fail "[llength $wrong_state] spare states differ from the layout: [join [lrange $wrong_state 0 9] {; }]"
+  } else {
+    pass "$taken spares taken into use, each with its output on a net of the routed DEF, the rest free or ties"
+  }
 }
 
 # GROUPS
