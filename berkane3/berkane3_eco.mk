@@ -1,12 +1,13 @@
 # METAL-ONLY ECO OF THE DERIVATIVE (level berkane3_eco, release 2.1)
 # Release 2.0's copy of the RTL and testbench takes one more patch, for an output reset between
-# two lines and a frame start while disabled, with the bench runs that show both. The layout is
+# two lines and a frame start while disabled, with the bench runs that show both. Sign-off's bench
+# holds twelve runs at most, so the four new runs stand in the level's configuration as a second
+# bench of the same top. The layout is
 # release 2.0's routed database with the change made on its spare cells and routed in Metal1 to
 # Metal5, so the derivative's layout must exist first.
 B3E_DIR ?= build/berkane3_eco
 B3E_SRC = $(B3E_DIR)/src
 B3E_PATCHES = $(B3_PATCHES) berkane3/cut_frames.patch
-B3E_TESTS = reset_out_gap burst_packets reset_rx_disabled core_clock_stop
 B3E_DESIGN = $(B3E_DIR)/design.json
 B3E_SYNTH_DIR = $(B3E_DIR)/synth
 B3E_NETLIST = $(B3E_SYNTH_DIR)/berkane_chip.v
@@ -28,7 +29,7 @@ $(B3E_DESIGN): $(B3E_PATCHES) eco/design_copy.py design.json $(wildcard rtl/*.v)
 	mkdir -p $(B3E_SRC)
 	cp -r rtl tb $(B3E_SRC)/
 	for patch in $(B3E_PATCHES); do patch -s -d $(B3E_SRC) -p1 < $$patch || exit 1; done
-	python3 eco/design_copy.py design.json $(B3E_SRC) $(B3E_TESTS) > $@
+	python3 eco/design_copy.py design.json $(B3E_SRC) > $@
 	mkdir -p $(B3E_DIR)/faults
 	for fault in tests/faults/*.patch; do \
 		sed -E 's#^(---|\+\+\+) ([ab])/(rtl|tb)/#\1 \2/$(B3E_SRC)/\3/#' $$fault > $(B3E_DIR)/faults/$$(basename $$fault); done

@@ -2,7 +2,6 @@ import json
 import sys
 
 design_file, copy_dir = sys.argv[1], sys.argv[2].rstrip("/")
-added_tests = sys.argv[3:]
 with open(design_file) as handle:
     design = json.load(handle)
 
@@ -15,6 +14,5 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-design["bench"]["plusargs"] += [f"+test={test}" for test in added_tests]
 json.dump(design, sys.stdout, indent=1)
 sys.stdout.write("\n")

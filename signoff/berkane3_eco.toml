@@ -33,6 +33,15 @@ max = 0
 figure = "nets_rerouted"
 max = 45
 
+# The runs of findings 37, 38, 39 and 41 (design review). The bench takes twelve runs at most, and
+# release 1.1's twelve stay in design.json, so these are a second bench of the same top and the
+# same testbench file; they count for coverage and mutants.
+[[extra_bench]]
+top = "berkane_tb"
+files = ["build/berkane3_eco/src/tb/dphy_feed.sv", "build/berkane3_eco/src/tb/berkane_tb.sv"]
+plusargs = ["+test=reset_out_gap", "+test=burst_packets", "+test=reset_rx_disabled", "+test=core_clock_stop"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/berkane_func.sdc"]
