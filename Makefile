@@ -172,12 +172,12 @@ handoff-check-bad: handoff-views
 
 # CONTINUOUS INTEGRATION
 # The levels run side by side, each in a make of its own that takes its steps in order.
-.PHONY: ci-release ci-eco ci-b3
+.PHONY: ci-release ci-eco ci-b3 ci-b3e
 CI_RELEASE = model-test cases-check function ddr-order-check place floorplan-check floorplan-check-bad equiv-place early
 CI_B3 = function-berkane3 b3-early b3-equiv-place
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-release ci-eco ci-b3
+	$(MAKE) -j 4 --output-sync=target ci-release ci-eco ci-b3 ci-b3e
 
 ci-release:
 	$(MAKE) -j 1 $(CI_RELEASE)
@@ -187,6 +187,11 @@ ci-eco:
 
 ci-b3:
 	$(MAKE) -j 1 $(CI_B3)
+
+# Release 2.1's function. Its layout starts from release 2.0's routed database, which CI does not
+# build, so the edited netlist is proved by sign-off's equiv and by make b3e-equiv (README).
+ci-b3e:
+	$(MAKE) function-berkane3-eco
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/cases
