@@ -774,3 +774,94 @@ hold 266,836 instances, the routed layout's, and 82,260 without the physical cel
 cells included. 641 drivers have no parasitics, every one of them an output with no load, 512 more
 than the release's 129 by the open outputs of the spare cells. In run b3-handoff-1, at THREADS=4
 beside a sign-off run, ``make b3-handoff`` took 38 s and ``make b3-handoff-check-bad`` 24 s.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two faults mended in metal alone on its spare cells (design
+review, findings 37 and 39). Its die, pads, pins, clocks, timing views and power are release
+2.0's, and every cell stands where release 2.0 has it. ``make b3e-layout`` makes the change on
+release 2.0's routed database into ``build/berkane3_eco/flow``, and ``make b3e-handoff`` writes
+its views into ``build/berkane3_eco/handoff``.
+
+Changes at the pins and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ==============================  ==============================
+case                                        release 2.0                     release 2.1
+==========================================  ==============================  ==============================
+output reset between two lines of a frame   no STATUS bit; the cut frame    STATUS.output_dropped; the cut
+                                            sets frame_done and counts in   frame sets no frame_done and
+                                            FRAME_COUNT                     does not count
+output reset inside the last line           frame_done set and counted      output_dropped; not counted
+frame start after a receiver reset, with    the cut frame stays open,       the cut frame closes as an
+CONTROL.enable at 0                         vid_fval high, no frame_abort   abort (frame_abort, vid_fval
+                                                                            falls); the start is ignored
+==========================================  ==============================  ==============================
+
+Everything else at the pins is release 2.0's, LANES (0x00000903) included. The restrictions of
+findings 38 and 41 (one packet per HS burst, clk_core running while a frame leaves the output)
+hold for release 2.1 as for every release (interface specification, Video input and Video
+output).
+
+Spares used
+~~~~~~~~~~~
+
+``berkane3/cut_frames_eco.tcl`` finds the nets of the change from the registers of the RTL,
+checks them against the gates that release 2.0's synthesis made, and gives each new gate the
+free spare of its kind nearest to the cells that it joins. It writes
+``build/berkane3_eco/flow/spare_use.csv``. In run berkane3-eco-close-1 the change took six
+cells:
+
+===============  =====  ===============  ================================================  ==========
+spare            group  cell             function                                          wire um
+===============  =====  ===============  ================================================  ==========
+spare_54_nand_0  54     sg13g2_nand2_1   cut_frame inverted                                1017.3
+spare_54_mux     54     sg13g2_mux2_1    output_dropped set by cut_frame                   829.9
+spare_34_mux     34     sg13g2_mux2_1    drop_frame set by cut_frame unless drained        956.1
+spare_15_inv     15     sg13g2_inv_1     frame_done next state inverted                    61.9
+spare_9_nor_1    9      sg13g2_nor2_1    frame_done held off by drop_frame                 1752.7
+spare_26_inv     26     sg13g2_inv_1     frame_start inverted into start_pending           34.1
+===============  =====  ===============  ================================================  ==========
+
+The wire column is the routed length that the change added to the nets of each spare, a net that
+several spares share being split between them. No existing cell lost its function, so none is
+tied off. 21 nets had their pins changed and 23 were routed again. 506 of the 512 spare logic
+cells stay free, with all 64 flops. The slowest new path, into frame_done, has 1.697 ns of setup
+slack at the slow corner, and the shift mode's worst setup slack falls from 1.358 to 0.999 ns by
+the longer drop_frame net. Every slack of mode func, the video pins' included, is release 2.0's
+to the picosecond.
+
+``spare_cells.csv`` of release 2.1 has a last column, ``state``, with ``taken``, ``free`` or
+``tie``. Its read-back holds each state to the routed DEF, a spare being taken when its output
+pin is on a net, and ``make b3e-handoff-check-bad`` shows it failing on a copy with one taken
+spare marked free. Release 2.0's list keeps its eight columns.
+
+Mask change list
+~~~~~~~~~~~~~~~~
+
+``make b3e-handoff`` also writes ``mask_changes.csv``, an XOR of release 2.0's and 2.1's chip
+GDS for each layer and datatype of either file (``handoff/mask_changes.py``). It gives each one
+as changed or unchanged with the count of shapes that differ, and fails when a layer outside
+Metal1 to Metal5 and Via1 to Via4 differs. For release 2.1, 14 of 60 layers and datatypes
+change:
+
+==========  ==================  ================
+layer       drawing, shapes     filler, shapes
+==========  ==================  ================
+Metal1      115                 869
+Metal2      390                 240
+Metal3      375                 338
+Metal4      223                 225
+Metal5      206                 635
+Via1        40
+Via2        87
+Via3        67
+Via4        73
+==========  ==================  ================
+
+Activ, GatPoly, every layer below Metal1, the pin and text layers, TopVia1, TopMetal1, TopVia2
+and TopMetal2 are unchanged, their fill included. ``make b3e-handoff-check-bad`` shows the list
+failing on a copy of release 2.1's GDS with one Activ shape of a filler cell moved by 1 um. The
+other views and their read-backs are release 2.0's (Hand-off views of the derivative), with 635
+drivers without parasitics, six fewer than release 2.0 by the spare outputs now in use.

@@ -730,15 +730,15 @@ Metal-only change of release 2.1
 Release 2.1 mends two faults of release 2.0 on its spare cells (design review, findings 37 and
 39). Both are next-state changes of existing registers, so no flop is needed:
 
-=======================  ===========================================  =====
-register                 next state                                   gates
-=======================  ===========================================  =====
-output_dropped           old next state, or output_ready low and      NAND2,
-                         release_row != 0 (cut_frame)                 MUX2
-drop_frame               the same, unless the queue is drained        MUX2
-frame_done               old next state and not drop_frame            INV, NOR2
-start_pending (receiver) set by frame_start instead of start_accept   INV
-=======================  ===========================================  =====
+=========================  ===========================================  ===========
+register                   next state                                   gates
+=========================  ===========================================  ===========
+output_dropped             old next state, or output_ready low and      NAND2, MUX2
+                           release_row != 0 (cut_frame)
+drop_frame                 the same, unless the queue is drained        MUX2
+frame_done                 old next state and not drop_frame            INV, NOR2
+start_pending (receiver)   set by frame_start instead of start_accept   INV
+=========================  ===========================================  ===========
 
 A MUX2 on cut_frame's complement gives "old or cut_frame" with no constant, because output_ready
 low is 1 whenever cut_frame is. release_row != 0, output_ready low, the complement of

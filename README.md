@@ -7,8 +7,9 @@ the host on a DDR port with a forwarded clock. Twelve 512 x 64 SRAMs hold eight 
 four column-sum stores, and the D-PHY receiver is a black box in the southwest corner of an
 L-shaped core inside a 68-pad ring. Each release is signed off flat as one level: release 1.0
 as `berkane`, release 1.1, an ECO of its SPI port on release 1.0's routed database, as
-`berkane_eco`, and release 2.0, release 1.1's function at the plan's three candidate lanes, as
-`berkane3`.
+`berkane_eco`, release 2.0, release 1.1's function at the plan's three candidate lanes, as
+`berkane3`, and release 2.1, a change in metal alone on release 2.0's spare cells that mends two
+reset faults, as `berkane3_eco`.
 
 <img src="runs/berkane3_chip.png" width="360" alt="routed chip of the three-lane derivative">
 
@@ -18,33 +19,51 @@ SRAM strips, channel 2 at 650 um with the filter's three lanes.*
 
 ## Targets
 
-Release 1.1 figures are from run release-1.1b and release 2.0 figures from run release-2.0,
-whose record equals that of the closing run berkane3-close-1, unless a cell names another run. Both are recorded under [runs/](runs/), with the main figures
-in [runs/signoff.csv](runs/signoff.csv), to which later sign-off runs are held.
+Release 1.1 figures are from run release-1.1b and release 2.1 figures from run release-2.1,
+unless a cell names another run. Release 2.0's figures stay in its record
+([runs/release_2_0.rst](runs/release_2_0.rst)); release 2.1 keeps every one of them but the
+ECO's and the cell count of its synthesis. The runs are recorded under [runs/](runs/), with the
+main figures in [runs/signoff.csv](runs/signoff.csv), to which later sign-off runs are held.
 
-| target | specification | release 1.1 (2 lanes) | release 2.0 (3 lanes) |
+| target | specification | release 1.1 (2 lanes) | release 2.1 (3 lanes) |
 |---|---|---|---|
 | pixel rate | >= 7.68 Mpixel/s (2 lanes), >= 12.77 (3 lanes) | 8.85 Mpixel/s, 13 cycles a pixel | 12.78 Mpixel/s, 9 cycles a pixel |
 | lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | 3 x 8 = 24 |
 | column-sum read to the accumulators | at most 8 core cycles | 8, held by an RTL assertion in every bench run | 8, as release 1.1 |
-| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | +1.073 ns (berkane3-signoff-1, same routed DEF) |
-| hold, every mode and corner, outside the video pins | >= 0 | +0.074 ns | +0.100 ns (berkane3-signoff-1) |
-| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225 ns, hold -0.169 ns (slow) | missed: setup -0.235 ns, hold -0.189 ns (slow) |
-| cells | about 31,000 estimated; planned 60,000 (2 lanes), 66,000 (3 lanes); at most 62,000 and 134,000 | 60,309 synthesized | 66,121 synthesized, 82,145 placed with 704 spare cells |
+| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | +1.073 ns |
+| hold, every mode and corner, outside the video pins | >= 0 | +0.074 ns | +0.100 ns |
+| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225 ns, hold -0.169 ns (slow) | missed: setup -0.235 ns, hold -0.189 ns (slow), release 2.0's to the picosecond |
+| cells | about 31,000 estimated; planned 60,000 (2 lanes), 66,000 (3 lanes); at most 62,000 and 134,000 | 60,309 synthesized | 65,748 synthesized, 82,145 placed with 704 spare cells, 6 of them in use |
 | die | 3520 x 3033 um; at most 10,926,080 um2 (3 lanes) | 10,676,160 um2 | 10,926,080 um2 (3520 x 3104 um) |
 | starting utilization over the L | 52% | 52.1% (own floorplan check, release-1.0) | 51.8%, 52.0% with spare cells (own floorplan check, berkane3-route-1) |
-| ECO: cells added, removed, moved; nets rerouted | at most 20, 0, 0; at most 60 | 12, 0, 0; 43 | |
+| ECO: cells added, removed, moved; nets rerouted | 1.1: at most 20, 0, 0; 60. 2.1: 0, 0, 0; at most 45 | 12, 0, 0; 43 | 0, 0, 0; 26 |
 | byte-clock insertion delay | <= 2.7 ns | 1.16 to 1.29 ns (own check) | 1.38 to 1.53 ns (own check) |
 | static IR drop per rail | <= 3% | VDD 1.19%, VSS 1.11% | VDD 1.50%, VSS 1.15% |
 | supply pad current | within DC EM limit | 24.6 mA worst, limit 1,040 mA (own check) | 29.1 mA worst, limit 1,120 mA (own check) |
 | power on the workload | | 108.3 mW | 132.4 mW |
 | LVS | clean | clean | clean |
-| DRC | clean | 17 density windows over the D-PHY black box | the same 17 density windows over the D-PHY black box; Metal2 at (800,800), 24.87% in berkane3-signoff-1, passes with the second fill round |
+| DRC | clean | 17 density windows over the D-PHY black box | the same 17 density windows over the D-PHY black box |
+| masks changed from release 2.0 | Metal1 to Metal5 and Via1 to Via4 only | | 14 of 60 layers and datatypes, all in Metal1 to Metal5 and Via1 to Via4 (mask change list) |
 | signal wiring above Metal5 | none | none (own top-layer check) | none (own top-layer check) |
-| coverage | 90% lines and branches | 99.4% lines, 98.8% branches | 99.4% lines, 98.8% branches |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| coverage | 90% lines and branches | 99.4% lines, 98.8% branches | 99.6% lines, 99.0% branches by release 1.1's twelve runs (berkane3-eco-close-1) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | in the release record |
 
 ## Releases
+
+**Release 2.1** is release 2.0 with two reset faults mended in metal alone (design review,
+findings 37 and 39). An output reset between two lines of a frame now sets
+STATUS.output_dropped, and a cut frame sets no frame_done and does not count in FRAME_COUNT, as
+a reset inside a line does. A frame start now closes a frame that a receiver reset cut while
+CONTROL.enable is 0 (interface specification, Clock domains and resets). The RTL and testbench
+change is a patch of its own on the derivative's copy
+([berkane3/cut_frames.patch](berkane3/cut_frames.patch)), and the layout change is a scripted
+ECO on release 2.0's routed database ([berkane3/cut_frames_eco.tcl](berkane3/cut_frames_eco.tcl))
+that takes six spare cells and routes 23 nets in Metal1 to Metal5: no cell added, removed or
+moved, and a mask change list that holds every layer but Metal1 to Metal5 and Via1 to Via4 to
+release 2.0's. Its release run, release-2.1, is a clean clone of the release commit with an
+empty build folder: `make signoff SIGNOFF_LEVELS=berkane3_eco SIGNOFF_OPTIONS=--record` and
+`make b3e-handoff` ([runs/release_2_1.rst](runs/release_2_1.rst); the closing run before it,
+[runs/berkane3_eco_closing.rst](runs/berkane3_eco_closing.rst)).
 
 **Release 2.0** is release 1.1's function at the plan's three candidate lanes: 9 core
 cycles a pixel, 12.78 Mpixel/s at 115 MHz. Release 1.1's RTL and testbench take its patch and
@@ -95,10 +114,15 @@ listed in [signoff/pending](signoff/pending) with its figure and reason (Open, b
 - The hand-off views of [doc/integration.rst](doc/integration.rst) for release 1.1 (`make
   handoff`) and release 2.0 (`make b3-handoff`): chip GDS, LEF abstract, Liberty at three
   corners, netlists with and without physical cells, SPEF at three corners, the SDC of both
-  modes, the pad list and, for release 2.0, the spare cells with their positions. Each is read
-  back by the tool that takes it and fails on a bad copy.
+  modes, the pad list and, for releases 2.0 and 2.1, the spare cells with their positions, in
+  2.1 marked taken or free, and release 2.1's mask change list against release 2.0 (`make
+  b3e-handoff`). Each is read back by the tool that takes it and fails on a bad copy.
+- Release 2.1's metal-only change on release 2.0's routed database, with a frozen check that
+  holds ports, pins, outline, placement, the layers below Metal1 with their fill and the clock
+  tree to release 2.0, and a proof that its edited netlist equals release 2.1's RTL (`make
+  b3e-equiv`, which fails against release 2.0's RTL with `make b3e-equiv-bad`).
 - Every sign-off check of every level passes except the classes under Open. The project's own
-  checks pass on all three layouts and each fails on its bad input: scan shift through all four
+  checks pass on all four layouts and each fails on its bad input: scan shift through all four
   chains, the four-state reset run, the DDR order check, the byte-clock insertion delay, the
   floorplan and pad list, the supply pads' current and the top-layer check.
 - The plan's size is corrected from the design (plan, Size): the requirements' count of about
@@ -109,7 +133,8 @@ listed in [signoff/pending](signoff/pending) with its figure and reason (Open, b
 
 ## Open
 
-Each item stands in [signoff/pending](signoff/pending) for every level it touches.
+Each item stands in [signoff/pending](signoff/pending) for every level it touches, level
+`berkane3_eco` with the figures of its closing run berkane3-eco-close-1.
 
 - **The output window of the video pins**, missed at every corner by all releases. Strong pad
   inputs, a centering delay on vid_clk and a shorter shared clock path took the slow-corner miss
@@ -126,16 +151,35 @@ Each item stands in [signoff/pending](signoff/pending) for every level it touche
   Metal5 stay under 25% at every level, because the black box counts as empty and covers 35 to
   85% of each. No fill of ours can reach 25% there. The integration notes give, per layer and
   window, the density that the PHY's own layout must bring.
-- **A whole `make signoff` over the three levels outlasts a working session** (about 6.6 hours
-  under sign-off 1.6d, run make-signoff-1), because one single-threaded DRC deck takes about 100
-  minutes a level and two runs do not fit the memory side by side. The levels are run in
-  separate sessions with `SIGNOFF_LEVELS`
+- **A whole `make signoff` over the four levels outlasts a working session** (about 6.6 hours
+  for three levels under sign-off 1.6d, run make-signoff-1, and about 2.5 more for the fourth),
+  because one single-threaded DRC deck takes about 100 minutes a level and two runs do not fit
+  the memory side by side. The levels are run in separate sessions with `SIGNOFF_LEVELS`
   ([runs/make_signoff_three_levels.rst](runs/make_signoff_three_levels.rst)).
 
 ## Known weaknesses
 
 Not counted by sign-off, or found by reasoning:
 
+- The faults of the review of release 2.0's function at its pins (design review, findings 37
+  to 41), by release. An output reset between two lines of a frame goes unreported and the cut
+  frame counts (37), and a frame that a receiver reset cut stays open while CONTROL.enable is 0
+  (39): both in releases 1.0, 1.1 and 2.0, mended in 2.1 only. Only the first packet of an HS
+  burst is decoded (38), and a clk_core stopped while a frame leaves the output shifts the rest
+  of the frame (41): restrictions of every release, written as conditions of use in the
+  interface specification, because a fix needs more logic than metal can give. The
+  specification gave the two-lane LANES value and line period for the three-lane chip (40):
+  corrected in the specification, and the chip reads 0x00000903 as it always did.
+- The four bench runs of findings 37, 38, 39 and 41 stand in level `berkane3_eco`'s
+  configuration as a second bench of the same top, because sign-off's bench takes twelve runs
+  at most and release 1.1's twelve keep their places. Sign-off runs them for coverage and the
+  mutants but not at gate level, and a run with `--release` would not count them. Both reset
+  runs fail on release 2.0's RTL with the lines kept in
+  [runs/berkane3_eco_closing.rst](runs/berkane3_eco_closing.rst).
+- Release 2.1's change takes its spares where the nearest free ones stand, so three of its nets
+  run 0.8 to 1.8 mm. Every new path keeps at least 1.7 ns of setup slack at the slow corner, and
+  the shift mode's worst setup slack falls from 1.36 to 1.00 ns (integration notes, Release
+  2.1).
 - Mutants that survive the testbench: an inverted clock on one lane's centre gate and a stuck
   frame-done term, and at the levels of releases 1.1 and 2.0 the byte clock inverted at its mux.
   No run can show them at the pins (design review, findings 14, 15 and 30). Other draws (seeds 2
@@ -157,7 +201,10 @@ Not counted by sign-off, or found by reasoning:
   of the netlist acts as some power-up of the RTL) with scan_en held at 0, glitches on clocks
   and resets not looked for, and 57 macros and pads compared at their pins. The clock tree,
   repair buffers and ECO stage that follow placement are held to the RTL by sign-off's logic
-  check alone, with the lane products on random cycles.
+  check alone, with the lane products on random cycles, except release 2.1's edited netlist,
+  which `make b3e-equiv` proves whole against its RTL in the same way (run release-2.1). CI
+  does not run that proof, because its input is release 2.0's routed database, about 40
+  minutes of layout that CI does not build; CI runs release 2.1's function checks instead.
 - Only one SPI access is carried out between a chip reset and the start of clk_core (release
   1.0 lost the first of two; releases 1.1 and 2.0 ignore the later ones visibly, design review,
   finding 13).
@@ -179,25 +226,28 @@ floorplan (plan, Floorplan). An RTL change needs a reason from a sign-off report
 finding or a failing test, named in its commit message. The only one since is release 1.1's SPI
 change (finding 13), a patch in [eco/](eco/) that leaves [rtl/](rtl/) as release 1.0 has it.
 Release 2.0 applies the same patch and sets the lane count to three in a copy
-([berkane3/](berkane3/)).
+([berkane3/](berkane3/)), and release 2.1 adds one more patch there for findings 37 and 39.
 
 ## Use
 
     make ci             # the test command, which CI runs: model test, committed cases, sign-off's
-                        # function checks of the three levels, the DDR order check, the flow to
+                        # function checks of the four levels, the DDR order check, the flow to
                         # placement of releases 1.0 and 2.0, the floorplan check and its bad input,
                         # equivalence of both placed netlists, sign-off's early check of both
-    make signoff        # the three layouts from a clean build to GDS, each level's whole sign-off
-                        # run, then the own checks and their bad inputs; SIGNOFF_LEVELS=berkane3
-                        # (about 2.5 hours) or SIGNOFF_LEVELS="berkane_eco berkane" (about 4.5)
-                        # narrows it to some levels, their layouts and checks
+    make signoff        # the four layouts from a clean build to GDS, each level's whole sign-off
+                        # run, then the own checks and their bad inputs; SIGNOFF_LEVELS=berkane3_eco
+                        # or berkane3 (about 2.5 hours each) or SIGNOFF_LEVELS="berkane_eco berkane"
+                        # (about 4.5) narrows it to some levels, their layouts and checks
     make place          # release 1.0's synthesis and flow through placement, into build/
     make eco-layout     # release 1.1's ECO on release 1.0's routed database, to its GDS
     make b3-layout      # release 2.0's synthesis and layout, into build/berkane3/
+    make b3e-layout     # release 2.1's change on release 2.0's routed database, into build/berkane3_eco/
+    make b3e-equiv      # release 2.1's edited netlist proved against its RTL (b3e-equiv-bad: against 2.0's)
     make handoff        # release 1.1's hand-off views into build/eco/handoff/, each read back
     make b3-handoff     # release 2.0's hand-off views into build/berkane3/handoff/, each read back
-    make handoff-check-bad b3-handoff-check-bad   # each read-back on a bad copy, which it must fail
-    make checks b3-checks   # the own checks on a layout (checks-bad, b3-checks-bad: bad inputs)
+    make b3e-handoff    # release 2.1's views, spare list with spares in use, and mask change list
+    make handoff-check-bad b3-handoff-check-bad b3e-handoff-check-bad   # each read-back on a bad copy
+    make checks b3-checks b3e-checks   # the own checks on a layout (checks-bad, b3-checks-bad: bad inputs)
     make window-report b3-window-report   # the video output window per corner and host-clock edge
     make b3-unit-size   # release 2.0's synthesis with the hierarchy kept, cells and flops by unit
 
