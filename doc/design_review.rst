@@ -12,7 +12,8 @@ from a review of the three-lane derivative (level berkane3) from the requirement
 its derivative section, the RTL and the first synthesis at three lanes, made before its layout,
 and finding 36 from the derivative's sign-off configuration. Findings 37 to 41 come from a
 reading of release 2.0's function at its pins, made from the interface specification against
-its RTL by reading only, and each was then confirmed by its bench run. Every row gives the
+its RTL by reading only. Each was then run on release 2.0's RTL with its bench run, and the rows
+of findings 38 and 41 say where the run showed more than the reading. Every row gives the
 failing case, its severity, the fix that the design or the plan carries or the reason for none,
 and the test or run of this project that covers it.
 
@@ -381,7 +382,9 @@ and the test or run of this project that covers it.
        byte pair after the sync, and after a short packet or a line's CRC pair the receiver
        returns to idle. A sensor that sends frame start and line 0 in one burst loses line 0,
        so the frame has 239 lines and is aborted at its frame end, and no whole frame leaves
-       the chip. CSI-2 allows several packets in one transmission.
+       the chip. CSI-2 allows several packets in one transmission. The bench run showed one
+       difference from the reading: the frame's lines do leave the output before the abort,
+       235 of them, each carrying the row after the one it is counted as.
      - serious for interoperability
      - The interface specification (Video input) requires each packet in its own HS burst and
        gives what the receiver does otherwise. Decoding later packets needs a 16-bit byte count
@@ -410,7 +413,11 @@ and the test or run of this project that covers it.
        pixels with zeros and ends the line at 640 host cycles, but it does not discard that
        line's late words. They start the next line, every later line of the frame is shifted,
        and the frame's last words can be stranded with vid_fval high until the next frame's
-       words arrive.
+       words arrive. The bench run confirmed this for a stop that leaves one to three pixels
+       late. With four or more late, the late pixels leave as a line of their own padded with
+       zeros, the later lines are whole one line down, the frame shows 241 lines and nothing is
+       stranded. The cut frame counts in FRAME_COUNT in both cases, and the next frame leaves
+       whole.
      - moderate
      - The interface specification (Video output) requires clk_core to run while a frame leaves
        the output and gives the outcome otherwise, the next frame included. Discarding the late

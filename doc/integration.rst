@@ -624,13 +624,14 @@ Video output window (berkane3)
 
 The derivative misses the 1.0 ns window of the video pins as the release does, by a little more,
 and the miss is listed as an open item of the level. Run berkane3-signoff-1 gives these figures,
-and run make-signoff-1 found the same setup at every corner and the same hold at the slow one:
+the fast hold from run berkane3-close-1 on the same routed DEF, and run make-signoff-1 found the
+same setup at every corner and the same hold at the slow one:
 
 ======================  ========  ========  ========
 slack (ns)              slow      typical   fast
 ======================  ========  ========  ========
 setup, 1.0 ns window    -0.235    -0.203    -0.140
-hold, 1.0 ns window     -0.189    +0.031    +0.100
+hold, 1.0 ns window     -0.189    +0.031    +0.191
 ======================  ========  ========  ========
 
 At the slow corner the pins thus switch up to 1.24 ns after and 1.19 ns before the vid_clk edge,

@@ -492,9 +492,10 @@ The sensor must send each packet in its own HS burst. The receiver decodes only 
 packet after the sync of a burst, so any further packet in the same burst is ignored with its
 payload and sets no STATUS bit. A frame start lost this way loses its frame. Its lines are
 ignored, or dropped with STATUS.extra_line when they follow a complete frame whose frame end
-was lost as well. A lost line moves the frame's later lines up one row, and the frame is
-aborted when its frame end or the next frame start arrives (STATUS.early_frame_end and
-STATUS.frame_abort). A lost frame end after 240 lines changes nothing.
+was lost as well. A lost line moves the frame's later lines up one row. Those lines leave the
+output as usual, and the frame is aborted when its frame end or the next frame start arrives
+(STATUS.early_frame_end and STATUS.frame_abort), so it ends short and does not count in
+FRAME_COUNT. A lost frame end after 240 lines changes nothing.
 
 A frame holds exactly 240 lines. The sensor must keep its line period at least 320 x S core
 cycles (see LANES in Registers) and its frame blanking at least four line periods.

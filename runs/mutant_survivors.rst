@@ -324,3 +324,27 @@ Over the three draws the two levels now catch the same count, 76 of 90 in all mo
 req_addr, which the held access makes invisible. Seeds 2 and 3 stay under the bar for all
 modules, because every survivor left is one of the kinds in the table above that no pin shows.
 The sign-off judges the default draw, and these figures are a review of the testbench only.
+
+Release 2.1
+-----------
+
+Run berkane3-eco-close-1 (function part, ``--only lock,design,bench,coverage,mutants,gatesim,faults``)
+judged release 2.1's copy with its patch, the twelve runs in design.json and the four new runs
+as a second bench. The default draw catches 28 of 30 in all modules and 18 of 20 in control
+logic. Three survivors are release 2.0's: the inverted clock on a lane's centre gate, the byte
+clock inverted at its mux and the frame-done term of video_out (findings 14, 15 and 30). The
+fourth is new and comes from release 2.1's own change:
+
+================================================  ================================================
+survivor                                          why no run can show it
+================================================  ================================================
+csi_rx.v:313, start_accept stuck at 1 as the      The receiver now loads frame_number under its own
+condition of ``frame_number <= word_count``       condition, apart from start_pending. The number
+                                                  travels only in the low 16 bits of a frame-start
+                                                  word through the input FIFO, and frame_control
+                                                  reads nothing of a start word but its kind, so no
+                                                  pin or register shows it.
+================================================  ================================================
+
+The mutant analysis did not prove it equivalent within its time, so it stays a survivor. The
+bench cannot catch it while the frame number has no reader, and the design is left as it is.

@@ -46,7 +46,7 @@ main figures in [runs/signoff.csv](runs/signoff.csv), to which later sign-off ru
 | masks changed from release 2.0 | Metal1 to Metal5 and Via1 to Via4 only | | 14 of 60 layers and datatypes, all in Metal1 to Metal5 and Via1 to Via4 (mask change list) |
 | signal wiring above Metal5 | none | none (own top-layer check) | none (own top-layer check) |
 | coverage | 90% lines and branches | 99.4% lines, 98.8% branches | 99.6% lines, 99.0% branches by release 1.1's twelve runs (berkane3-eco-close-1) |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | in the release record |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 (berkane3-eco-close-1) |
 
 ## Releases
 
@@ -181,8 +181,10 @@ Not counted by sign-off, or found by reasoning:
   the shift mode's worst setup slack falls from 1.36 to 1.00 ns (integration notes, Release
   2.1).
 - Mutants that survive the testbench: an inverted clock on one lane's centre gate and a stuck
-  frame-done term, and at the levels of releases 1.1 and 2.0 the byte clock inverted at its mux.
-  No run can show them at the pins (design review, findings 14, 15 and 30). Other draws (seeds 2
+  frame-done term, and at the levels of releases 1.1 to 2.1 the byte clock inverted at its mux.
+  No run can show them at the pins (design review, findings 14, 15 and 30). Release 2.1's change
+  adds one: the receiver's frame number loaded on every header, which no pin or register shows,
+  because the core never reads a frame start's number. Other draws (seeds 2
   and 3) leave 23 to 25 of 30 caught, and none of the survivors changes a pin in legal use, by
   our reading of the RTL against the interface specification
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). A probe of release 1.1's patch found
