@@ -11,11 +11,12 @@ as `berkane`, release 1.1, an ECO of its SPI port on release 1.0's routed databa
 `berkane3`, and release 2.1, a change in metal alone on release 2.0's spare cells that mends two
 reset faults, as `berkane3_eco`.
 
-<img src="runs/berkane3_chip.png" width="360" alt="routed chip of the three-lane derivative">
+<img src="runs/berkane3_eco_chip.png" width="360" alt="routed chip of release 2.1">
 
-*The routed chip of release 2.0, as drawn by run release-2.0 (the same picture as runs
-berkane3-route-1 and berkane3-close-1): the D-PHY in the southwest corner, four rows of three
-SRAM strips, channel 2 at 650 um with the filter's three lanes.*
+*The routed chip of release 2.1, as drawn by run release-2.1 (the same picture as run
+berkane3-eco-close-1): the D-PHY in the southwest corner, four rows of three SRAM strips, channel 2
+at 650 um with the filter's three lanes. Release 2.1 differs from release 2.0
+([runs/berkane3_chip.png](runs/berkane3_chip.png)) only by the wires of six spare cells.*
 
 ## Targets
 
