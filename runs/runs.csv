@@ -82,3 +82,7 @@ berkane3-close-1,9fc8fa4,signoff,3,66121,,-0.235,,-0.189,0,17,,"make signoff SIG
 ci-13,5d95d3b,ci,3,,,,,,,,,"clean-clone make ci (.ci/run) with the three levels side by side passed in 863 s with an empty HOME, beside the release-2.0 run"
 release-2.0,5d95d3b,signoff,3,66121,1476602,-0.235,,-0.189,0,17,,"clean clone, empty build folder: make signoff SIGNOFF_LEVELS=berkane3 SIGNOFF_OPTIONS=--record THREADS=8 8640 s, SIGNOFF OPEN 26 passed, every failure pending, record wrote 18 figures equal to runs/signoff.csv; own checks exit 0; make b3-handoff and b3-handoff-check-bad 48 s, exit 0; routed DEF MD5 b72428b1...; release DEFs rebuilt equal release-1.1b's MD5"
 release-views-2.0,5d95d3b,handoff,2,,,,,,,,,"in the release-2.0 clone, make eco-handoff with the hand-off scripts of 30fa784 and of 5d95d3b on release 1.1's rebuilt layout: every view byte for byte the same, both read-backs passed (38 and 42 s at 4 threads)"
+berkane3-eco-close-1,1fb78cd,signoff,3,65748,,-0.235,,-0.189,0,17,,"three parts with --only in the working checkout, sign-off 1.6d: layout, logic and timing 22 min (frozen 0 changes, cells added/removed/moved 0, nets rerouted 26, equiv and rtl pass, slack and routing only on pending rows; drc and lvs failed for a GDS being rebuilt beside it); decks 103 min (lvs 28 of 28, density deck the 17 PHY windows, the longest extra deck stopped for memory); function 28 min (bench 12 runs, gatesim 24, coverage 99.6/99.0%, mutants 28/30 and 18/20, faults 7 of 7, the four new runs as a second bench); own checks pass"
+b3e-handoff-1,1fb78cd,handoff,3,,,,,,,,,"make b3e-handoff and b3e-handoff-check-bad 5 min each at THREADS=4 on the working layout (routed DEF MD5 02dec8cb...): every read-back passed, every bad copy failed; 6 spares taken; mask change list 14 of 60 layers and datatypes changed, all in Metal1 to Metal5 and Via1 to Via4; make b3e-equiv 39 s EQUIVALENT, b3e-equiv-bad differs at 4 registers"
+ci-14,7a13b79,ci,3,,,,,,,,,"clean-clone make ci (.ci/run) with the four levels side by side passed in 913 s with an empty HOME, release 2.1's function checks included (bench 17 items, coverage, mutants), beside the release-2.1 run"
+release-2.1,1fb78cd,signoff,3,65748,1476602,-0.235,,-0.189,0,17,,"clean clone, empty build folder: make signoff SIGNOFF_LEVELS=berkane3_eco SIGNOFF_OPTIONS=--record THREADS=8 9598 s, SIGNOFF OPEN 27 passed, every failure pending (video window, top_layer and 17 PHY density windows); goals cells added/removed/moved 0 and nets rerouted 26 of at most 45; record wrote 18 figures; own checks exit 0; b3e-handoff and bad copies 447 s exit 0; b3e-equiv EQUIVALENT and b3e-equiv-bad not equal, 124 s; release 2.0's routed DEF rebuilt with MD5 b72428b1..., release 2.1's 02dec8cb..."

@@ -35,6 +35,24 @@ berkane3,setup_slack_ns,-0.234975
 berkane3,synth_cells,66121
 berkane3,timed_endpoints,58222
 berkane3,wire_length_um,6.24911e+06
+berkane3_eco,bench_lanes,3
+berkane3_eco,bench_pixel_cycles,9
+berkane3_eco,cell_area_um2,1.4766e+06
+berkane3_eco,core_area_um2,6.65696e+06
+berkane3_eco,die_area_um2,1.09261e+07
+berkane3_eco,excepted_endpoints,35309
+berkane3_eco,exceptions,39
+berkane3_eco,hold_slack_ns,-0.188897
+berkane3_eco,lane_cycles_over_first,24
+berkane3_eco,max_delays_ns,8
+berkane3_eco,multicycles,3
+berkane3_eco,period_ns,8.695
+berkane3_eco,pixel_rate_mpix,12.7787
+berkane3_eco,power_mw,132.354
+berkane3_eco,setup_slack_ns,-0.234975
+berkane3_eco,synth_cells,65748
+berkane3_eco,timed_endpoints,58222
+berkane3_eco,wire_length_um,6.25372e+06
 berkane_eco,bench_lanes,2
 berkane_eco,bench_pixel_cycles,13
 berkane_eco,cell_area_um2,1.35787e+06

@@ -61,9 +61,14 @@ change is a patch of its own on the derivative's copy
 ECO on release 2.0's routed database ([berkane3/cut_frames_eco.tcl](berkane3/cut_frames_eco.tcl))
 that takes six spare cells and routes 23 nets in Metal1 to Metal5: no cell added, removed or
 moved, and a mask change list that holds every layer but Metal1 to Metal5 and Via1 to Via4 to
-release 2.0's. Its release run, release-2.1, is a clean clone of the release commit with an
-empty build folder: `make signoff SIGNOFF_LEVELS=berkane3_eco SIGNOFF_OPTIONS=--record` and
-`make b3e-handoff` ([runs/release_2_1.rst](runs/release_2_1.rst); the closing run before it,
+release 2.0's. Release 2.1 is commit `1fb78cd`, tagged `v2.1` where the tag was kept. Its
+release run, release-2.1, is a clean clone of that commit with an empty build folder: `make
+signoff SIGNOFF_LEVELS=berkane3_eco SIGNOFF_OPTIONS=--record` (160 minutes), `make b3e-handoff`
+and `make b3e-equiv`. It ends **SIGNOFF OPEN** with 27 checks passed and every failure on the
+pending list, the releases' classes only: cells added, removed and moved 0, 26 nets rerouted,
+the edited netlist proved equal to its RTL, and every hand-off view read back. In the same
+clone release 2.0's routed DEF was rebuilt with release-2.0's MD5
+([runs/release_2_1.rst](runs/release_2_1.rst); the closing run before it,
 [runs/berkane3_eco_closing.rst](runs/berkane3_eco_closing.rst)).
 
 **Release 2.0** is release 1.1's function at the plan's three candidate lanes: 9 core
