@@ -788,6 +788,114 @@ Static IR drop is at most 3% per rail, 36 mV at 1.2 V, including the PHY's digit
 The chip is signed off flat, so the whole budget belongs to this one level. Each supply pad
 must stay within its DC electromigration limit, and the eight VDD pads share the core current.
 
+Power recovery of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 (level berkane3_lp) keeps release 2.1's function at every pin and register, its
+outline, pad ring, floorplan, power grid and spare cells, and must draw at most 119 mW on the
+workload, 13.4 mW below release 2.1's 132.4 mW (run release-2.1, typical corner, the whole
+test=workload run). The budget starts from sign-off's own power report of that run, split by
+flow/power_breakdown.py into runs/power_release_2_1.rst.
+
+Where release 2.1's power goes (mW):
+
+=====================================  ==========  =============  ==========  =====  =====
+unit                                   sequential  combinational  clock tree  macro  total
+=====================================  ==========  =============  ==========  =====  =====
+lanes                                  13.31       6.29           4.59                24.20
+column sums                            5.16        4.23           2.56        10.15   22.10
+tables                                 9.99        0.89           3.88                14.75
+line buffers                           1.78        0.54           1.27        9.81    13.39
+output                                 3.00        0.34           1.55                4.89
+accumulators and normalization         2.56        1.23           0.77                4.56
+receiver                               2.00        0.21           0.95                3.16
+SPI and registers                      2.01        0.00           0.75                2.76
+window                                 1.59        0.42           0.46                2.47
+frame control, clocks, top levels      1.39        0.09           0.78                2.26
+pads                                                                          28.20   28.20
+D-PHY (configured)                                                            9.60    9.60
+=====================================  ==========  =============  ==========  =====  =====
+
+The pads (28.2 mW), the D-PHY's 9.6 mW and the SRAMs' access energy (20.0 mW) do not change
+with a design that keeps the pins, the SRAMs and the workload, so the 13.4 mW must come from the
+74.6 mW of flops, logic and clock tree. A flop that holds its value on a running clock draws
+about 5 uW at 115 MHz in this report, and the clock tree adds about 1.4 uW for each flop it
+reaches. The window, the column-sum word registers, the lane stages and the accumulators are
+already behind gates. The flops that load on fewer than one cycle in four while their clock runs
+free are the lead (runs/power_release_2_1.rst, Quiet flops):
+
+==========================================  =====  ==============  ===========
+register bank                               flops  loads a cycle   flop power
+==========================================  =====  ==============  ===========
+ivst, vst and weight table entries          1,728  0               8.53
+line-buffer read registers                  384    0.04            1.75
+output FIFO storage                         400    0.004           1.64
+column-sum read registers                   256    0.06            1.26
+CRC row flags (reg_file crc_rows)           240    0               1.18
+input FIFO storage (byte clock)             400    0.007           1.14
+register file access and control registers  83     0               0.41
+==========================================  =====  ==============  ===========
+
+Measures and their estimated savings, each from the table above:
+
+=====  ==========================================================  =====  ==========
+no.    measure                                                     flops  estimate
+=====  ==========================================================  =====  ==========
+1      one gate for each table (vst, ivst, weight), enable the     1,728  11.2 mW
+       table's write strobe: the flops' 8.5 mW and 80% of their
+       2.7 mW share of the tree
+2      a gate for each SRAM read register, enable a registered     640    3.5 mW
+       read strobe: 80% of 3.0 mW and of its 1.4 mW tree share
+3      a gate for each FIFO storage entry (8 a FIFO), enable the   800    3.9 mW
+       write of that entry: 2.8 mW and 1.1 mW of tree
+4      register file: a gate on the access fields (enable the      83     0.5 mW
+       request) and on the control, filter and interrupt-enable
+       registers (enable a write)
+5      clock tree built through the gates, each gate placed at            in 1 to 4
+       its registers, no buffer levels beyond what insertion
+       delay and skew need
+6      cells resized down on paths with slack after the tree              not counted
+       (power recovery), every timing check kept
+=====  ==========================================================  =====  ==========
+
+The measures add up to about 19 mW against the 13.4 mW needed, a margin of about 5.7 mW
+for the gates' own power, the 12 new read-strobe flops and an estimate that may be high. The
+measures add 33 gates (3 + 12 + 16 + 2) and 12 flops.
+
+Rules for each gate:
+
+* The gate's enable is the register's load condition of release 2.1, so no register takes
+  another value. Each gate also opens while its registers' reset is held, so that they take
+  their reset values at a clock edge when a simulation starts with the reset already low.
+* The gated registers load only from sources that are stable on the gated edge: held request
+  fields, their own value or registers on a gated clock of the same depth. A strobe from a
+  free-running register has already fallen at the gated edge in the mutants check's copy, which
+  has no delays (design review, finding 43), so the strobe goes into the gate's enable and not
+  into the register's data. The table entries keep an address decode (table_selected) that is
+  stable through the write.
+* The gate's test enable is scan_en, so every flop is clocked while the chains shift and both
+  scan checks run as before. In mode shift scan_en holds every gate open, so the enables are
+  timed in mode func only, setup at the slow corner and hold at the fast one (finding 46).
+
+The SRAM read registers rest on the macro (finding 42). RM_IHPSG13_1P_512x64_c2_bm_bist
+loads its output register only on an enabled read (A_MEN and A_REN high), and the wrapper ties
+A_REN to the complement of A_WEN, so A_DOUT holds its last read through writes and idle cycles:
+the kit's behavioural model of the core loads its data register only in those cycles, and its
+Liberty gives A_DOUT as a rising-edge arc from A_CLK only. A read register clocked in the cycle
+after each read therefore holds the same value as release 2.1's, which loaded A_DOUT every
+cycle. This rests on the macro's behaviour and on the bench, not on the equivalence proof, which
+boxes the macro.
+
+Left out, with the reason:
+
+* CRC row flags (240 flops, 1.18 mW): their data comes from frame control's one-cycle strobes,
+  which would have to stay out of a gated register's data.
+* FRAME_COUNT and CRC_COUNT (48 flops, 0.24 mW): the same, and a gated count would load once
+  more at the release of its reset in a copy without delays.
+* The vst and ivst pipeline registers, the output queue's hold and skid registers and the
+  receiver's hold word (about 0.9 mW): their data comes from free-running registers that
+  change on the same edge.
+
 Scan
 ----
 
