@@ -8,6 +8,8 @@ include checks/checks.mk
 include eco/eco.mk
 include berkane3/berkane3.mk
 include berkane3/berkane3_eco.mk
+include berkane3/berkane3_lp.mk
+include berkane3/berkane3_lp_equiv.mk
 
 SIGNOFF = signoff run signoff/berkane.toml
 SIGNOFF_OUT = build/signoff

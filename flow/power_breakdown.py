@@ -413,6 +413,10 @@ def descendants(children, module, seen=None):
     return seen
 
 
+# The clock gate wrapper may stand inside any unit, as the unit's own.
+WRAPPERS = {"clock_gate"}
+
+
 # A module shared by several groups belongs, directly under the core, to the group in
 # which no other member instantiates it.
 def group_of_chain(chain, members, children, cache):
@@ -433,7 +437,7 @@ def group_of_chain(chain, members, children, cache):
         return None, "module %s under the core fits %d groups" % (head, len(found))
     group = found[0]
     for module in chain[3:]:
-        if module not in members[group]:
+        if module not in members[group] and module not in WRAPPERS:
             return None, "module %s is not listed in group %s" % (module, group)
     return group, None
 

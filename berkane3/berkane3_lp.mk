@@ -1,0 +1,146 @@
+# THREE-LANE PART AT LOWER POWER (level berkane3_lp, release 2.2)
+# Release 2.1's copy of the RTL and testbench takes one more patch, the clock gates on registers
+# that hold most cycles. The testbench, the cases and the workload are release 2.1's. The layout is
+# a full run of the derivative's flow on the patched RTL, with the derivative's outline, floorplan
+# and spare cells and a settings file that adds only the power recovery.
+B3LP_DIR ?= build/berkane3_lp
+B3LP_SRC = $(B3LP_DIR)/src
+B3LP_PATCHES = $(B3E_PATCHES) berkane3/low_power.patch
+B3LP_DESIGN = $(B3LP_DIR)/design.json
+B3LP_SYNTH_DIR = $(B3LP_DIR)/synth
+B3LP_NETLIST = $(B3LP_SYNTH_DIR)/berkane_chip.v
+B3LP_FLOW_DIR = $(B3LP_DIR)/flow
+B3LP_CHECK_DIR = $(B3LP_DIR)/checks
+B3LP_HANDOFF_DIR = $(B3LP_DIR)/handoff
+B3LP_SETTINGS = flow/berkane3_lp.tcl
+SIGNOFF_B3LP = signoff run signoff/berkane3_lp.toml
+
+.PHONY: b3lp-src b3lp-synth b3lp-place b3lp-cts b3lp-layout b3lp-early b3lp-equiv-place b3lp-checks \
+	b3lp-checks-bad b3lp-ddr-order-check b3lp-handoff b3lp-handoff-check-bad b3lp-spare-check \
+	b3lp-spare-check-bad function-berkane3-lp
+
+# PATCHED SOURCES
+b3lp-src: $(B3LP_DESIGN)
+
+$(B3LP_DESIGN): $(B3LP_PATCHES) eco/design_copy.py design.json $(wildcard rtl/*.v) $(wildcard tb/*.sv) tb/bench.f
+	rm -rf $(B3LP_SRC)
+	mkdir -p $(B3LP_SRC)
+	cp -r rtl tb $(B3LP_SRC)/
+	for patch in $(B3LP_PATCHES); do patch -s -d $(B3LP_SRC) -p1 < $$patch || exit 1; done
+	python3 eco/design_copy.py design.json $(B3LP_SRC) > $@
+	mkdir -p $(B3LP_DIR)/faults
+	for fault in tests/faults/*.patch berkane3/faults/*.patch; do \
+		sed -E 's#^(---|\+\+\+) ([ab])/(rtl|tb)/#\1 \2/$(B3LP_SRC)/\3/#' $$fault > $(B3LP_DIR)/faults/$$(basename $$fault); done
+
+# SYNTHESIS
+b3lp-synth: $(B3LP_NETLIST)
+
+$(B3LP_NETLIST): $(B3LP_DESIGN) constraints/berkane_func.sdc tools/synth.tcl \
+		views/dphy_rx/dphy_rx_slow_1p08V_125C.lib views/dphy_rx/dphy_rx.lef
+	mkdir -p $(B3LP_SYNTH_DIR)
+	LANES=$(B3_LANES) THREADS=$(THREADS) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(B3LP_SYNTH_DIR) \
+		SYNTH_STAGES=$(B3LP_SYNTH_DIR)/stages RTL_FILES="$$(ls $(B3LP_SRC)/rtl/*.v | sort)" \
+		$(SYNTH) tools/synth.tcl > $(B3LP_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(B3LP_SYNTH_DIR)/synth.log; exit 1)
+
+# LAYOUT
+b3lp_make = $(MAKE) -o $(B3LP_NETLIST) FLOW_DIR=$(B3LP_FLOW_DIR) NETLIST=$(B3LP_NETLIST) FLOW_VARIANT=$(B3LP_SETTINGS) \
+	FILL_OPTIONS="$(B3_FILL_OPTIONS)" LANES=$(B3_LANES) SYNTH_DIR=$(B3LP_SYNTH_DIR) \
+	RTL_FILES="$$(ls $(B3LP_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+
+b3lp-place: $(B3LP_NETLIST)
+	$(b3lp_make) $(B3LP_FLOW_DIR)/place.odb
+
+b3lp-cts: $(B3LP_NETLIST)
+	$(b3lp_make) $(B3LP_FLOW_DIR)/cts.odb
+
+b3lp-layout: $(B3LP_NETLIST)
+	$(b3lp_make) $(B3LP_FLOW_DIR)/berkane_chip.gds $(B3LP_FLOW_DIR)/chip.png
+
+b3lp-early: $(B3LP_NETLIST)
+	$(b3lp_make) $(B3LP_FLOW_DIR)/place.odb
+	$(SIGNOFF_B3LP) --early $(B3LP_FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early_b3lp
+
+# The placed netlist, spare cells, scan and clock gates included, against release 2.2's RTL.
+b3lp-equiv-place: $(B3LP_NETLIST)
+	$(b3lp_make) equiv-place
+
+# SIGN-OFF OF THE FUNCTION
+function-berkane3-lp: $(B3LP_DESIGN)
+	$(SIGNOFF_B3LP) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_berkane3_lp
+
+# OWN CHECKS ON THE LAYOUT
+B3LP_CHECKS = floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check
+b3lp_check_make = $(b3lp_make) -o $(B3LP_FLOW_DIR)/eco.odb -o $(B3LP_FLOW_DIR)/place.odb CHECK_DIR=$(B3LP_CHECK_DIR) \
+	LAYOUT_DB=$(B3LP_FLOW_DIR)/eco.odb CLOCK_DB=$(B3LP_FLOW_DIR)/eco.odb IR_DIR=$(SIGNOFF_OUT)/berkane3_lp/ir \
+	CHECK_RTL="$$(ls $(B3LP_SRC)/rtl/*.v | sort | tr "\n" " ")" CHECK_BENCH=$(B3LP_SRC)/tb/berkane_tb.sv
+
+b3lp-checks: $(B3LP_DESIGN)
+	$(b3lp_check_make) -k $(B3LP_CHECKS)
+
+b3lp-checks-bad: $(B3LP_DESIGN)
+	$(b3lp_check_make) -k checks-bad
+
+# The faults plant their bug in the copy itself, so this check takes the copy as it stands.
+b3lp-ddr-order-check:
+	$(b3lp_check_make) ddr-order-check
+
+# HAND-OFF
+# Release 2.0's views and read-backs on release 2.2's routed database, with the spare list, whose
+# spares are all free.
+B3LP_SPARE_LIST = $(B3LP_HANDOFF_DIR)/spare_cells.csv
+b3lp_handoff_make = $(b3lp_make) -o $(B3LP_FLOW_DIR)/eco.odb -o $(B3LP_FLOW_DIR)/berkane_chip.gds HANDOFF_DIR=$(B3LP_HANDOFF_DIR)
+
+b3lp-handoff: $(B3LP_FLOW_DIR)/berkane_chip.gds $(B3LP_FLOW_DIR)/eco.odb
+	rm -rf $(B3LP_HANDOFF_DIR)
+	$(b3lp_handoff_make) handoff-chip b3lp-spare-check
+
+b3lp-handoff-check-bad: $(B3LP_FLOW_DIR)/berkane_chip.gds $(B3LP_FLOW_DIR)/eco.odb
+	$(b3lp_handoff_make) handoff-check-bad b3lp-spare-check-bad
+
+$(B3LP_SPARE_LIST): handoff/spare_list.tcl $(B3LP_FLOW_DIR)/eco.odb
+	mkdir -p $(B3LP_HANDOFF_DIR)
+	FLOW_DIR=$(B3LP_FLOW_DIR) HANDOFF_DIR=$(B3LP_HANDOFF_DIR) $(PNR) -exit handoff/spare_list.tcl \
+		> $(B3LP_HANDOFF_DIR)/spare_list.log 2>&1 || (tail -20 $(B3LP_HANDOFF_DIR)/spare_list.log; exit 1)
+	grep '^spare list' $(B3LP_HANDOFF_DIR)/spare_list.log
+
+# The spare targets run in the make of b3lp_handoff_make, whose HANDOFF_DIR is release 2.2's.
+b3lp-spare-check: $(B3LP_SPARE_LIST)
+	$(call handoff_check,,check_spares,spares); $(call handoff_result,spares,spares)
+
+b3lp-spare-check-bad: $(B3LP_SPARE_LIST)
+	$(MAKE) b3-spare-check-bad B3_SPARE_LIST=$(B3LP_SPARE_LIST) HANDOFF_DIR=$(B3LP_HANDOFF_DIR) \
+		FLOW_DIR=$(B3LP_FLOW_DIR) -o $(B3LP_FLOW_DIR)/eco.odb -o $(B3LP_SPARE_LIST)
+
+# POWER BY UNIT AND DOMAIN
+# Sign-off's power report of a level split by class, unit and clock domain, with the flops that
+# load rarely on a free-running clock. Release 2.1's is taken from its release run's folder,
+# release 2.2's from its closing run.
+power_table = python3 flow/power_breakdown.py --signoff $(SIGNOFF_OUT)/$(1) --rtl "$$(ls $(2)/rtl/*.v | sort | tr '\n' ' ')" \
+	--units $(B3_UNIT_SIZE) --dphy-mw 9.6 --run $(3) --folder-name "build/signoff/$(1)" --output-prefix $(4)
+POWER_RUN_2_1 ?= release-2.1
+POWER_RUN_2_2 ?= berkane3-lp-close-1
+
+.PHONY: b3e-power-table b3lp-power-table b3lp-power-table-bad
+
+b3e-power-table: $(B3E_DESIGN)
+	$(call power_table,berkane3_eco,$(B3E_SRC),$(POWER_RUN_2_1),runs/power_release_2_1)
+
+b3lp-power-table: $(B3LP_DESIGN)
+	$(call power_table,berkane3_lp,$(B3LP_SRC),$(POWER_RUN_2_2),runs/power_release_2_2)
+
+# The table must fail on a power report with an instance outside every unit and on a report that
+# lacks the clock class.
+B3LP_POWER_BAD = $(B3LP_DIR)/power_bad
+b3lp-power-table-bad: $(B3LP_DESIGN)
+	rm -rf $(B3LP_POWER_BAD)
+	mkdir -p $(B3LP_POWER_BAD)
+	awk -F'\t' 'NR > 1 && !moved && $$1 ~ /^u_core\.u_vst\./ { $$1 = "u_core.u_nowhere.x"; moved = 1 } { print }' OFS='\t' \
+		$(SIGNOFF_OUT)/berkane3_lp/power/instances.tsv > $(B3LP_POWER_BAD)/instances.tsv
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); del r['figures']['clock_power_mw']; \
+		json.dump(r, open(sys.argv[2], 'w'))" $(SIGNOFF_OUT)/berkane3_lp/report.json $(B3LP_POWER_BAD)/report.json
+	if $(call power_table,berkane3_lp,$(B3LP_SRC),bad,$(B3LP_POWER_BAD)/unit) --instances $(B3LP_POWER_BAD)/instances.tsv \
+		> $(B3LP_POWER_BAD)/unit.log 2>&1; then echo "power table passed an instance outside every unit"; exit 1; fi
+	grep 'u_core.u_nowhere.x' $(B3LP_POWER_BAD)/unit.log
+	if $(call power_table,berkane3_lp,$(B3LP_SRC),bad,$(B3LP_POWER_BAD)/class) --report $(B3LP_POWER_BAD)/report.json \
+		> $(B3LP_POWER_BAD)/class.log 2>&1; then echo "power table passed a report without its clock class"; exit 1; fi
+	grep 'clock_power_mw' $(B3LP_POWER_BAD)/class.log
