@@ -144,3 +144,26 @@ b3lp-power-table-bad: $(B3LP_DESIGN)
 	if $(call power_table,berkane3_lp,$(B3LP_SRC),bad,$(B3LP_POWER_BAD)/class) --report $(B3LP_POWER_BAD)/report.json \
 		> $(B3LP_POWER_BAD)/class.log 2>&1; then echo "power table passed a report without its clock class"; exit 1; fi
 	grep 'clock_power_mw' $(B3LP_POWER_BAD)/class.log
+
+# CLOCK GATES
+# The enables of release 2.2's gates and release 2.1's on the routed layout, with the registers
+# behind each gate.
+.PHONY: b3lp-gate-report b3lp-gate-report-bad
+
+b3lp-gate-report:
+	$(b3lp_make) -o $(B3LP_FLOW_DIR)/eco.odb gate-report
+
+# The report must fail, and name the gate, when a false path leaves the vst table's enable untimed.
+B3LP_GATE_BAD = $(B3LP_DIR)/gate_report_bad
+b3lp-gate-report-bad:
+	mkdir -p $(B3LP_GATE_BAD)
+	{ cat constraints/berkane_func.sdc; echo 'set_false_path -to [get_pins u_core.u_vst.u_table_gate.u_cell/GATE]'; } \
+		> $(B3LP_GATE_BAD)/func_untimed_gate.sdc
+	if $(b3lp_make) -o $(B3LP_FLOW_DIR)/eco.odb gate-report SDC=$(B3LP_GATE_BAD)/func_untimed_gate.sdc \
+		GATE_REPORT_DIR=$(B3LP_GATE_BAD) > $(B3LP_GATE_BAD)/make.log 2>&1; then \
+		echo "gate report passed an untimed enable"; exit 1; fi
+	grep -E '^FAIL  u_core.u_vst.u_table_gate enable unconstrained at slow_1p08V_125C' $(B3LP_GATE_BAD)/gate_report.txt
+	grep -E '^FAIL  u_core.u_vst.u_table_gate enable unconstrained at fast_1p32V_m40C' $(B3LP_GATE_BAD)/gate_report.txt
+	grep '^gate report: FAIL' $(B3LP_GATE_BAD)/gate_report.txt
+	if grep '^FAIL' $(B3LP_GATE_BAD)/gate_report.txt | grep -v 'u_core.u_vst.u_table_gate '; then \
+		echo "gate report failed on more than the untimed enable"; exit 1; fi

@@ -137,3 +137,20 @@ window-report: $(FLOW_DIR)/eco.odb
 		CORNER=$$corner $(PNR) -exit flow/window_report.tcl > $(FLOW_DIR)/window_$$corner.log 2>&1 \
 			|| { tail -20 $(FLOW_DIR)/window_$$corner.log; exit 1; }; \
 		grep '^window ' $(FLOW_DIR)/window_$$corner.log; done
+
+# Every clock gate's enable, setup at the slow corner and hold at the fast one, with the registers
+# behind each gate. The fast session runs first, and the slow one adds its hold slacks to the table.
+# GATE_SPEF_DIR may name a folder of SPEF files named by corner, in place of the flow's own.
+GATE_REPORT_DIR ?= $(FLOW_DIR)
+GATE_SPEF_DIR ?=
+gate_report_session = CORNER=$(1) GATE_REPORT_DIR=$(GATE_REPORT_DIR) GATE_SPEF_DIR=$(GATE_SPEF_DIR) \
+	$(PNR) -exit flow/gate_report.tcl > $(GATE_REPORT_DIR)/gate_report_$(2).log 2>&1
+
+.PHONY: gate-report
+gate-report: $(FLOW_DIR)/eco.odb
+	mkdir -p $(GATE_REPORT_DIR)
+	rm -f $(GATE_REPORT_DIR)/gate_report_fast.tsv $(GATE_REPORT_DIR)/gate_report.txt
+	$(call gate_report_session,fast_1p32V_m40C,fast) || { tail -20 $(GATE_REPORT_DIR)/gate_report_fast.log; exit 1; }
+	$(call gate_report_session,slow_1p08V_125C,slow); status=$$?; \
+		cat $(GATE_REPORT_DIR)/gate_report.txt 2> /dev/null || tail -20 $(GATE_REPORT_DIR)/gate_report_slow.log; \
+		[ $$status -eq 0 ] && grep -q '^gate report: passed$$' $(GATE_REPORT_DIR)/gate_report.txt
