@@ -49,12 +49,13 @@ early: $(FLOW_DIR)/place.def
 # about 27 GB while its DRC starts. With --record each run renews its own level's rows of
 # runs/signoff.csv. SIGNOFF_LEVELS narrows it to some levels, with only their layouts and checks:
 # the three levels take longer than a working session (README, Use).
-SIGNOFF_LEVELS = berkane3_eco berkane3 berkane_eco berkane
-signoff_command = $(if $(filter berkane,$(1)),$(SIGNOFF),$(if $(filter berkane_eco,$(1)),$(SIGNOFF_ECO),$(if $(filter berkane3_eco,$(1)),$(SIGNOFF_B3E),$(SIGNOFF_B3))))
+SIGNOFF_LEVELS = berkane3_lp berkane3_eco berkane3 berkane_eco berkane
+signoff_command = $(if $(filter berkane,$(1)),$(SIGNOFF),$(if $(filter berkane_eco,$(1)),$(SIGNOFF_ECO),$(if $(filter berkane3_eco,$(1)),$(SIGNOFF_B3E),$(if $(filter berkane3_lp,$(1)),$(SIGNOFF_B3LP),$(SIGNOFF_B3)))))
 signoff_level = $(call signoff_command,$(1)) -j 12 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/$(1) \
 	> $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).exit
 signoff_layouts = $(if $(filter berkane berkane_eco,$(SIGNOFF_LEVELS)),release-layouts) \
-	$(if $(filter berkane3_eco,$(SIGNOFF_LEVELS)),b3e-layout $(B3E_NETLIST),$(if $(filter berkane3,$(SIGNOFF_LEVELS)),b3-layout))
+	$(if $(filter berkane3_eco,$(SIGNOFF_LEVELS)),b3e-layout $(B3E_NETLIST),$(if $(filter berkane3,$(SIGNOFF_LEVELS)),b3-layout)) \
+	$(if $(filter berkane3_lp,$(SIGNOFF_LEVELS)),b3lp-layout)
 
 .PHONY: layouts release-layouts
 layouts:
@@ -64,7 +65,7 @@ release-layouts: $(FLOW_DIR)/berkane_chip.gds $(FLOW_DIR)/chip.png $(SYNTH_NETLI
 
 signoff:
 	[ -n "$(strip $(SIGNOFF_LEVELS))" ] || { echo "no sign-off level given"; exit 1; }
-	for level in $(SIGNOFF_LEVELS); do case $$level in berkane|berkane_eco|berkane3|berkane3_eco) ;; \
+	for level in $(SIGNOFF_LEVELS); do case $$level in berkane|berkane_eco|berkane3|berkane3_eco|berkane3_lp) ;; \
 		*) echo "no sign-off level $$level"; exit 1;; esac; done
 	$(MAKE) -j 2 $(signoff_layouts)
 	mkdir -p $(SIGNOFF_OUT)
@@ -75,6 +76,7 @@ signoff:
 			berkane_eco) $(call signoff_level,berkane_eco);; \
 			berkane3) $(call signoff_level,berkane3);; \
 			berkane3_eco) $(call signoff_level,berkane3_eco);; \
+			berkane3_lp) $(call signoff_level,berkane3_lp);; \
 		esac; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$$level.log; done
 	for level in $(SIGNOFF_LEVELS); do \
@@ -83,6 +85,7 @@ signoff:
 			berkane_eco) $(MAKE) -k eco-checks;; \
 			berkane3) $(MAKE) -k b3-checks b3-checks-bad;; \
 			berkane3_eco) $(MAKE) -k b3e-checks;; \
+			berkane3_lp) $(MAKE) -k b3lp-checks b3lp-checks-bad;; \
 		esac; echo $$? > $(SIGNOFF_OUT)/$${level}_checks.exit; done
 	for level in $(SIGNOFF_LEVELS); do \
 		for result in $$level $${level}_checks; do [ "$$(cat $(SIGNOFF_OUT)/$$result.exit)" = 0 ] || exit 1; done; done
@@ -174,12 +177,13 @@ handoff-check-bad: handoff-views
 
 # CONTINUOUS INTEGRATION
 # The levels run side by side, each in a make of its own that takes its steps in order.
-.PHONY: ci-release ci-eco ci-b3 ci-b3e
+.PHONY: ci-release ci-eco ci-b3 ci-b3e ci-b3lp
 CI_RELEASE = model-test cases-check function ddr-order-check place floorplan-check floorplan-check-bad equiv-place early
 CI_B3 = function-berkane3 b3-early b3-equiv-place
+CI_B3LP = function-berkane3-lp b3lp-early b3lp-equiv-place
 
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-release ci-eco ci-b3 ci-b3e
+	$(MAKE) -j 5 --output-sync=target ci-release ci-eco ci-b3 ci-b3e ci-b3lp
 
 ci-release:
 	$(MAKE) -j 1 $(CI_RELEASE)
@@ -194,6 +198,10 @@ ci-b3:
 # build, so the edited netlist is proved by sign-off's equiv and by make b3e-equiv (README).
 ci-b3e:
 	$(MAKE) function-berkane3-eco
+
+# Release 2.2's function, its flow to placement, the placed netlist's equivalence and the early check.
+ci-b3lp:
+	$(MAKE) -j 1 $(CI_B3LP)
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/cases
