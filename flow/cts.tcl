@@ -238,6 +238,18 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
+
+# POWER RECOVERY
+# The video pins miss their window by what the pads and the clock spine set, and a recovery that
+# sees their negative slack gives nothing back, so their setup paths are left out of it.
+if {$power_recovery_percent > 0} {
+  set video_pads [get_pins {u_pad_vid_data_*/c2p u_pad_vid_fval/c2p u_pad_vid_lval/c2p}]
+  set_false_path -setup -through $video_pads
+  repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin
+  unset_path_exceptions -setup -through $video_pads
+  repair_timing -hold -hold_margin $cts_hold_margin
+  detailed_placement
+}
 check_placement
 
 write_stage cts

@@ -227,6 +227,14 @@ set ddr_clock_inverter sg13g2_inv_2
 set ddr_pad_driver sg13g2_buf_16
 set ddr_clock_delay_cell sg13g2_dlygate4sd2_1  ;# about 0.3 ns at the slow corner
 
+# POWER RECOVERY
+# Cells on paths with slack are sized down after the tree. The margin stays below the worst slack
+# of the placed design (the scan outputs, about 0.8 ns), since the recovery gives nothing back once
+# an end starts under it, and the ECO stage repairs to its own margin after extraction. The
+# releases recover nothing.
+set power_recovery_percent 0
+set power_recovery_margin 0.5
+
 # ROUTING
 set route_thread_count 8
 set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
