@@ -167,3 +167,18 @@ b3lp-gate-report-bad:
 	grep '^gate report: FAIL' $(B3LP_GATE_BAD)/gate_report.txt
 	if grep '^FAIL' $(B3LP_GATE_BAD)/gate_report.txt | grep -v 'u_core.u_vst.u_table_gate '; then \
 		echo "gate report failed on more than the untimed enable"; exit 1; fi
+
+# Release 2.1's and 2.2's tables side by side, which must fail when a unit is missing from one.
+.PHONY: b3lp-power-compare b3lp-power-compare-bad
+b3lp-power-compare:
+	python3 flow/power_compare.py --before runs/power_release_2_1 --after runs/power_release_2_2 \
+		--before-run $(POWER_RUN_2_1) --after-run $(POWER_RUN_2_2) --output runs/power_release_2_1_2_2.rst
+
+b3lp-power-compare-bad:
+	mkdir -p $(B3LP_POWER_BAD)
+	for table in classes domains; do cp runs/power_release_2_2_$$table.csv $(B3LP_POWER_BAD)/compare_$$table.csv; done
+	grep -v '^receiver,' runs/power_release_2_2_units.csv > $(B3LP_POWER_BAD)/compare_units.csv
+	if python3 flow/power_compare.py --before runs/power_release_2_1 --after $(B3LP_POWER_BAD)/compare \
+		--before-run $(POWER_RUN_2_1) --after-run bad --output $(B3LP_POWER_BAD)/compare.rst \
+		> $(B3LP_POWER_BAD)/compare.log 2>&1; then echo "power comparison passed a missing unit"; exit 1; fi
+	grep 'receiver' $(B3LP_POWER_BAD)/compare.log

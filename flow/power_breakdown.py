@@ -1014,10 +1014,15 @@ def write_outputs(options, r):
     columns = ["sequential", "combinational", "clock tree", "macro", "pad"]
     parts = ["internal", "switching", "leakage"]
     origin = "run %s, sign-off %s, from %s by flow/power_breakdown.py" % (options.run, r["version"],
-                                                                       options.signoff)
+                                                                       options.folder_name or options.signoff)
 
     def quiet_sum(key):
         return sum(entry[key] for entry in quiet_units.values())
+
+    # CLASSES
+    write_csv(prefix + "_classes.csv", origin, ["class", "mw"],
+              [[name.replace("_power_mw", "").replace("power_mw", "total"), "%.3f" % figures[name]]
+               for name in CLASS_FIGURES] + [["of which D-PHY (configured)", "%.3f" % options.dphy_mw]])
 
     # UNITS
     unit_rows = []

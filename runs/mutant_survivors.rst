@@ -348,3 +348,33 @@ condition of ``frame_number <= word_count``       condition, apart from start_pe
 
 The mutant analysis did not prove it equivalent within its time, so it stays a survivor. The
 bench cannot catch it while the frame number has no reader, and the design is left as it is.
+
+Release 2.2
+-----------
+
+Run berkane3-lp-function-1 (``--only design,bench,coverage,mutants``, working checkout at the
+first commit of release 2.2's patch) judged release 2.2's copy with release 2.1's sixteen runs.
+The run without a mutant passed, so no gated register raced in the check's copy without delays,
+and no module joined colsum_store outside the draw. The new RTL moved the default draw: it
+catches 26 of 30 in all modules, at the bar of 26, and 18 of 20 in control logic. Two of the
+survivors are release 2.0's (the inverted clock on a lane's centre gate, the byte clock at its
+mux), and the control draw keeps release 2.1's two (video_out's frame-done term and the frame
+number's load). Two are new in the draw:
+
+================================================  ================================================
+survivor                                          why no run can show it
+================================================  ================================================
+sram_512x64.v:45, ``en`` stuck at 1 in            The read register's gate then opens in every
+``en & ~we`` (line buffer 7)                      cycle without a write, as release 2.1's register
+                                                  was clocked in every cycle. The macro holds its
+                                                  output through idle cycles, so the register loads
+                                                  the value it holds and no pin changes (design
+                                                  review, finding 42).
+csi_rx.v:289, ``abort_cause[0]`` stuck at 0       The cause travels in the low bits of an abort
+                                                  word through the input FIFO, and frame_control
+                                                  reads nothing of an abort word but its kind, so
+                                                  no pin or register shows it. Release 2.1's draw
+                                                  did not hold this mutant.
+================================================  ================================================
+
+Release 2.2's testbench is release 2.1's, unchanged, so no new run was added for either.

@@ -1,4 +1,4 @@
-# run release-2.1, sign-off 1.6d, from /var/cache/rel21/build/signoff/berkane3_eco by flow/power_breakdown.py
+# run release-2.1, sign-off 1.6d, from build/signoff/berkane3_eco of its clean clone by flow/power_breakdown.py
 domain,frequency_mhz,cells,registers,sequential_mw,combinational_mw,clock_tree_mw,macro_mw,pad_mw,total_mw
 clk_core,115.008,74374,10983,40.559,13.936,16.421,19.961,0.000,90.877
 clk_host,50.000,891,113,0.293,0.093,0.236,0.000,0.000,0.622

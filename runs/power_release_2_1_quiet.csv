@@ -1,4 +1,4 @@
-# run release-2.1, sign-off 1.6d, from /var/cache/rel21/build/signoff/berkane3_eco by flow/power_breakdown.py
+# run release-2.1, sign-off 1.6d, from build/signoff/berkane3_eco of its clean clone by flow/power_breakdown.py
 bank,unit,domain,clock,flops,quiet_flops,load_fraction,quiet_mw
 u_core.u_ivst.segment,tables,clk_core,free-running,640,640,0.0000,3.147
 u_core.u_vst.segment,tables,clk_core,free-running,576,576,0.0000,2.856

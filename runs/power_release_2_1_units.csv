@@ -1,4 +1,4 @@
-# run release-2.1, sign-off 1.6d, from /var/cache/rel21/build/signoff/berkane3_eco by flow/power_breakdown.py
+# run release-2.1, sign-off 1.6d, from build/signoff/berkane3_eco of its clean clone by flow/power_breakdown.py
 group,cells,flops,sequential_mw,combinational_mw,clock_tree_mw,macro_mw,pad_mw,internal_mw,switching_mw,leakage_mw,total_mw,quiet_gated_flops,quiet_gated_mw,quiet_free_flops,quiet_free_mw
 receiver,2343,646,2.003,0.206,0.952,0.000,0.000,2.453,0.706,0.001,3.160,0,0.000,642,1.984
 line buffers,4473,390,1.780,0.536,1.266,9.810,0.000,12.236,1.152,0.004,13.392,0,0.000,390,1.780
