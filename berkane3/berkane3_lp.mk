@@ -22,7 +22,7 @@ SIGNOFF_B3LP = signoff run signoff/berkane3_lp.toml
 # PATCHED SOURCES
 b3lp-src: $(B3LP_DESIGN)
 
-$(B3LP_DESIGN): $(B3LP_PATCHES) eco/design_copy.py design.json $(wildcard rtl/*.v) $(wildcard tb/*.sv) tb/bench.f
+$(B3LP_DESIGN): $(B3LP_PATCHES) $(wildcard berkane3/faults/*.patch) eco/design_copy.py design.json $(wildcard rtl/*.v) $(wildcard tb/*.sv) tb/bench.f
 	rm -rf $(B3LP_SRC)
 	mkdir -p $(B3LP_SRC)
 	cp -r rtl tb $(B3LP_SRC)/
@@ -63,6 +63,12 @@ b3lp-early: $(B3LP_NETLIST)
 # The placed netlist, spare cells, scan and clock gates included, against release 2.2's RTL.
 b3lp-equiv-place: $(B3LP_NETLIST)
 	$(b3lp_make) equiv-place
+
+# The video pins' output window per corner and clk_host edge on release 2.2's layout; read with
+# flow/window_budget.py --edges berkane3_lp=$(B3LP_FLOW_DIR).
+.PHONY: b3lp-window-report
+b3lp-window-report:
+	$(b3lp_make) -o $(B3LP_FLOW_DIR)/eco.odb window-report WINDOW_EDGES=1
 
 # SIGN-OFF OF THE FUNCTION
 function-berkane3-lp: $(B3LP_DESIGN)

@@ -152,12 +152,12 @@ fails = "bench"
 
 [[fault]]
 patch = "build/berkane3_lp/faults/ddr_rise_on_rising_edge.patch"
-command = "make b3e-ddr-order-check"
+command = "make b3lp-ddr-order-check"
 says = "rise_data changed while clk was high"
 
 [[fault]]
 patch = "build/berkane3_lp/faults/ddr_fall_on_falling_edge.patch"
-command = "make b3e-ddr-order-check"
+command = "make b3lp-ddr-order-check"
 says = "fall_data changed while clk was low"
 
 [[fault]]
