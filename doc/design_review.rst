@@ -13,7 +13,9 @@ its derivative section, the RTL and the first synthesis at three lanes, made bef
 and finding 36 from the derivative's sign-off configuration. Findings 37 to 41 come from a
 reading of release 2.0's function at its pins, made from the interface specification against
 its RTL by reading only. Each was then run on release 2.0's RTL with its bench run, and the rows
-of findings 38 and 41 say where the run showed more than the reading. Every row gives the
+of findings 38 and 41 say where the run showed more than the reading. Findings 42 to 46 come
+from a reading of the power-recovery order of release 2.2 (level berkane3_lp) against the
+requirements, the plan, the RTL and the kit's views, made before its RTL change. Every row gives the
 failing case, its severity, the fix that the design or the plan carries or the reason for none,
 and the test or run of this project that covers it.
 
@@ -424,3 +426,59 @@ and the test or run of this project that covers it.
        words needs a count of missing words (about nine flops and an adder), which is beyond a
        change in metal, so this is a listed weakness of every release.
      - bench run test=core_clock_stop
+   * - 42
+     - A read register of sram_512x64 clocked only in the cycle after a read equals release
+       2.1's only because the macro holds A_DOUT through writes and idle cycles (A_REN tied to
+       the complement of A_WEN). The equivalence run boxes every macro, so A_DOUT is a free
+       input there: release 2.1's register follows it every cycle and the gated one does not,
+       and colsum_store uses bank_rdata in slots that issued no read. The proof reports a
+       difference, not an undecided point.
+     - serious
+     - The proof of release 2.2's netlist against release 2.1's RTL takes the clock gates as
+       enables and lists every point that differs. The SRAM read registers' points are stated
+       as not proven, and their equality rests on the macro's hold behaviour, which the plan
+       cites from the kit's model and Liberty (Power recovery of release 2.2), and on the bench.
+     - make b3lp-equiv-2-1 with its list of differing points; every bench run at RTL and gate
+       level of level berkane3_lp; fault read_gate_closed
+   * - 43
+     - The mutants check runs a copy of the RTL with no delays, in which a gated register that
+       loads from a flop or macro output of the free-running clock sees that source's new
+       value. A gated read register would take the second of two reads back to back, and a
+       gated table entry whose write strobe comes from a free-running register would see the
+       strobe already fallen, so the run without a mutant would fail.
+     - serious
+     - The gated registers load only from held request fields, their own value or registers of
+       the same gated depth. Each strobe goes into its gate's enable and not into the data, and
+       the tables keep a stable address decode. The run without a mutant passed in level
+       berkane3_lp, so no module joined mutants.keep beyond colsum_store, kept as in release
+       2.0.
+     - sign-off's mutants check of level berkane3_lp (26 of 30, 18 of 20)
+   * - 44
+     - Power read from a placed DEF or after the clock tree does not compare with release 2.1's
+       routed figure, since there is no tree or no wiring to extract there, and release 2.1 has
+       no figure at those stages.
+     - moderate
+     - The goal is judged on routed DEFs only, and every power figure of release 2.2 in the
+       records comes from a routed layout measured by sign-off's power check. No stage figure
+       is used.
+     - the closing record's table of release 2.1's and 2.2's power by class, unit and domain
+   * - 45
+     - The order's estimate overstated what the named registers give: the tables hold 1,728
+       entry flops, synthesis keeps 640 read-register flops, and a holding flop draws 0.021 to
+       0.031 pJ a cycle, so never clocking them saves about 9.5 mW against the 13.4 mW needed.
+     - serious
+     - The plan's budget (Power recovery of release 2.2) comes from release 2.1's sign-off
+       report split by unit, where a holding flop draws about 5 uW and its share of the clock
+       tree about 1.4 uW more. It adds the FIFO storage and the register file, and comes to
+       about 19 mW with the tree below each gate.
+     - the plan's Power recovery section and the closing record's estimated and measured
+       saving of each measure
+   * - 46
+     - Clock-gate enable timing cannot be checked in mode shift: the shift constraints hold
+       scan_en at 1, so every gate's test enable is a constant 1 and no enable path is timed
+       there.
+     - moderate
+     - Enable setup at the slow corner and hold at the fast corner are checked in mode func,
+       and each gate's enable is reported as a timed endpoint with its slack. In shift every
+       gate is held open by scan_en, as the plan says.
+     - sign-off's timing in mode func at three corners; make b3lp-gate-report
