@@ -57,6 +57,71 @@ foreach {whole} [regexp -all -indices -inline {sg13g2_sdfrbpq_[0-9]+ [^;]*;} $te
 }
 append patched [string range $text $start end]
 set text $patched
+
+# CLOCK GATES THAT THE RTL LACKS
+# Against an RTL without some of the netlist's clock gates, the checker takes those gates as
+# enables. Their test enable comes through the scan_en pad, past which the job's constant does
+# not reach, so the copy ties it to 0. Gates named in EQUIV_OPEN_GATES get an enable of 1, so
+# that their registers load on every clock as in the RTL; what they clock is listed in
+# open_registers.txt, and each of these registers stays unproven.
+set gates_as_enables [setting EQUIV_GATES_AS_ENABLES 0]
+set open_gates [setting EQUIV_OPEN_GATES ""]
+if {$gates_as_enables} {
+    set source [open $inputs/reference.v]
+    set reference_gates {}
+    foreach {whole name} [regexp -all -inline {sg13g2_slgcp_[0-9]+ +(\S+) +\(} [read $source]] {
+        dict set reference_gates $name 1
+    }
+    close $source
+    set patched ""
+    set start 0
+    set new_gates {}
+    set open_nets {}
+    set open_enables {}
+    foreach {whole name} [regexp -all -indices -inline {sg13g2_slgcp_[0-9]+ +(\S+) +\([^;]*;} $text] {
+        lassign $whole first last
+        append patched [string range $text $start [expr {$first - 1}]]
+        set cell [string range $text $first $last]
+        set name [string range $text {*}$name]
+        if {![dict exists $reference_gates $name]} {
+            lappend new_gates [string trimleft $name \\]
+            regsub {\.SCE\([^)]*\)} $cell {.SCE(1'b0)} cell
+        }
+        foreach pattern $open_gates {
+            if {[string match $pattern [string trimleft $name \\]]} {
+                regexp {\.GCLK\(([^)]*)\)} $cell -> net
+                regexp {\.GATE\(([^)]*)\)} $cell -> enable
+                dict set open_nets [string trim $net] $name
+                lappend open_enables "[string trimleft $name \\] [string trimleft [string trim $enable] \\]"
+                regsub {\.GATE\([^)]*\)} $cell {.GATE(1'b1)} cell
+            }
+        }
+        append patched $cell
+        set start [expr {$last + 1}]
+    }
+    append patched [string range $text $start end]
+    set text $patched
+    set list [open $job/new_gates.txt w]
+    puts $list [join $new_gates \n]
+    close $list
+    set list [open $job/open_gates.txt w]
+    puts $list [join $open_enables \n]
+    close $list
+    puts "clock gates that the RTL lacks: [llength $new_gates], held open: [dict size $open_nets]"
+
+    # Every cell on the clock of an open gate, with the gate that clocks it.
+    set list [open $job/open_registers.txt w]
+    foreach {whole type name pins} [regexp -all -inline {\n +(\S+) +(\S+) +\(([^;]*)\);} $text] {
+        foreach {pin net} [regexp -all -inline {\.\w+\(([^()]*)\)} $pins] {
+            set net [string trim $net]
+            if {[dict exists $open_nets $net] && [dict get $open_nets $net] ne $name} {
+                puts $list "[string trimleft $name \\] $type [string trimleft [dict get $open_nets $net] \\]"
+            }
+        }
+    }
+    close $list
+}
+
 set target [open $inputs/netlist.v w]
 puts -nonewline $target $text
 close $target
@@ -87,8 +152,15 @@ puts $file "clock: \[clk_core, clk_host, spi_sck\]"
 puts $file "control_rule: off"
 puts $file "constants: {scan_en: 0}"
 puts $file "hints: \['in/stages'\]"
+if {$gates_as_enables} {
+    # The gates open while their reset is held, so a register behind one could load at the
+    # clock edge where the reset ends. The resets are synchronized and timed for recovery, so
+    # such an edge takes the reset as settled.
+    puts $file "clock_gates: as_enables"
+    puts $file "race: hold"
+}
 puts $file "threads: [setting THREADS 4]"
-puts $file "budget_wall_s: 3600"
+puts $file "budget_wall_s: [setting EQUIV_BUDGET 3600]"
 puts $file "report_json: report.json"
 puts $file "log_file: equiv.log"
 close $file

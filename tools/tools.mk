@@ -55,10 +55,38 @@ $(UNITS_DIR)/units.tsv: $(UNITS_RTL) constraints/berkane_func.sdc tools/synth.tc
 	@if grep -m 5 'SDC-002' $(UNITS_DIR)/synth.log; then rm -f $@; echo "a constraint was dropped"; exit 1; fi
 
 # The checker runs in the real folder behind the build link, with its inputs one level below.
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 equiv: $(SYNTH_NETLIST)
-	$(SYNTH_ENV) EQUIV_DIR=$(SYNTH_DIR)/equiv $(SYNTH) tools/equiv.tcl > $(SYNTH_DIR)/equiv_job.log 2>&1 \
-		|| (tail -20 $(SYNTH_DIR)/equiv_job.log; exit 1)
-	cd "$$(realpath $(SYNTH_DIR)/equiv)" && $(EQUIV) --config job.yaml
+	mkdir -p $(EQUIV_DIR)
+	$(SYNTH_ENV) EQUIV_DIR=$(EQUIV_DIR) $(SYNTH) tools/equiv.tcl > $(EQUIV_DIR)/job.log 2>&1 \
+		|| (tail -20 $(EQUIV_DIR)/job.log; exit 1)
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml
+
+# A netlist against an RTL that lacks some of its clock gates, which the checker takes as enables.
+# The first proof holds the gates of EQUIV_OPEN_GATES open, so that their registers load on every
+# clock as in the RTL, and has to pass. The second takes the netlist as it is; it runs only after
+# the first has passed, and ends unproven where the open gates' registers differ at a macro's pins.
+# equiv_points.py lists what differs or stays undecided and passes only if all of it lies in
+# EQUIV_OPEN_REGISTERS.
+.PHONY: equiv-gated
+EQUIV_GATED_DIR ?= $(SYNTH_DIR)/equiv_gated
+EQUIV_OPEN_BUDGET ?= 300
+EQUIV_AS_BUILT_BUDGET ?= 300
+equiv_gated_job = mkdir -p $(EQUIV_GATED_DIR)/$(1) && $(SYNTH_ENV) EQUIV_DIR=$(EQUIV_GATED_DIR)/$(1) \
+	EQUIV_GATES_AS_ENABLES=1 EQUIV_OPEN_GATES='$(2)' EQUIV_BUDGET=$(3) $(SYNTH) tools/equiv.tcl \
+	> $(EQUIV_GATED_DIR)/$(1)/job.log 2>&1 || (tail -20 $(EQUIV_GATED_DIR)/$(1)/job.log; exit 1)
+equiv_gated_run = cd "$$(realpath $(EQUIV_GATED_DIR)/$(1))" && start=$$(date +%s) && \
+	{ $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? $$(($$(date +%s) - start)) > exit.txt; }
+
+equiv-gated: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_GATED_DIR)
+	$(call equiv_gated_job,open,$(EQUIV_OPEN_GATES),$(EQUIV_OPEN_BUDGET))
+	($(call equiv_gated_run,open))
+	if [ "$$(cut -d' ' -f1 $(EQUIV_GATED_DIR)/open/exit.txt)" = 0 ]; then \
+		$(call equiv_gated_job,as_built,,$(EQUIV_AS_BUILT_BUDGET)) && ($(call equiv_gated_run,as_built)); fi
+	python3 tools/equiv_points.py --open $(EQUIV_GATED_DIR)/open --as-built $(EQUIV_GATED_DIR)/as_built \
+		--registers $(foreach register,$(EQUIV_OPEN_REGISTERS),'$(register)') \
+		--points $(EQUIV_GATED_DIR)/points.txt --summary $(EQUIV_GATED_DIR)/summary.txt
 
 # The placed netlist of the layout flow, scan included, against the RTL.
 .PHONY: equiv-place
