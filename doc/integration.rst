@@ -866,3 +866,76 @@ and TopMetal2 are unchanged, their fill included. ``make b3e-handoff-check-bad``
 failing on a copy of release 2.1's GDS with one Activ shape of a filler cell moved by 1 um. The
 other views and their read-backs are release 2.0's (Hand-off views of the derivative), with 635
 drivers without parasitics, six fewer than release 2.0 by the spare outputs now in use.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function with clock gates on the registers that hold most cycles:
+the vst, ivst and weight table entries, the SRAM read registers, the FIFO storage entries and the
+register file's access and control registers. Its die, pads, pad order, pins, clocks, port timing,
+SRAMs, floorplan, power grid and 64 spare groups are release 2.1's. The layout is made anew from
+the patched RTL, so cells do not stand where release 2.1 has them, and a change in metal must be
+planned on release 2.2's own spare list. ``make b3lp-layout`` builds it into
+``build/berkane3_lp/flow``, and ``make b3lp-handoff`` writes its views into
+``build/berkane3_lp/handoff``, with a spare list in which every spare is free.
+
+Changes at the pins and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None. Every register takes the value that it takes in release 2.1 in every cycle, the SPI map and
+its reset values are release 2.1's, and LANES reads 0x00000903. The bench's sixteen runs pass at
+RTL and its twelve at gate level. The SRAM read registers are now clocked only in the cycle after
+a read and hold their value otherwise. They equal release 2.1's because the macro holds its
+output through writes and idle cycles. The gates' test enable is scan_en, so scan shifts every
+flop as before, and the chains hold 11,842 flops, the 12 new read strobes included.
+
+Power by rail and domain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the workload at the typical corner (run berkane3-lp-close-1, sign-off's power check on the
+routed layout), in mW:
+
+=========================================  ===========  ===========
+share                                      release 2.1  release 2.2
+=========================================  ===========  ===========
+core logic, flops and clock tree, VDD      74.6         55.9
+SRAMs, VDD                                 20.0         20.0
+D-PHY digital side, VDD (estimate)         9.6          9.6
+core supply VDD, total                     104.2        85.5
+pad cells                                  28.2         28.2
+chip                                       132.4        113.7
+=========================================  ===========  ===========
+
+By clock domain, release 2.2 draws 73.9 mW on clk_core, 1.4 mW on clk_byte, 0.7 mW on clk_host
+and under 0.1 mW on the SPI clock, besides the pad cells and the D-PHY. The core supply's 85.5 mW
+is 71 mA at 1.2 V. Sign-off gives the pad cells' power as one figure and does not split it
+between the core and I/O supplies, so the thermal budget should take the chip's 113.7 mW and the
+package's I/O supply its own estimate of the pads' drivers at the board's 10 pF. Both the D-PHY
+figure and every figure that rests on the D-PHY's views are estimates.
+
+Supply pads and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Static IR drop on the workload is 1.37% of 1.2 V (16.5 mV) on VDD and 1.09% (13.0 mV) on VSS in
+run berkane3-lp-close-1, against the limit of 3% and release 2.1's 1.50% and 1.15%. The core
+supply pads' currents from that run's current map (``make b3lp-checks``, pad EM check), in mA:
+
+======  ===================================  ===================================
+edge    VDD pads                             VSS pads
+======  ===================================  ===================================
+north   2.231, 0.656, 15.031 (17.9)          0.260, 0.519, 13.401 (14.2)
+south   0.098, 16.316 (16.4)                 0.113, 15.976 (16.1)
+west    4.674, 21.858, 12.448 (39.0)         7.601, 23.105, 12.673 (43.4)
+======  ===================================  ===================================
+
+The worst pad carries 23.1 mA (u_pad_vss_west1) against its limit of 1,120 mA, where release 2.1's
+worst carried 29.1 mA. The drop and the currents include the D-PHY's 8 mA.
+
+Timing
+~~~~~~
+
+The core meets setup at the slow corner with 0.60 ns in hand (release 2.1: 1.07 ns) and hold
+with 0.078 ns (release 2.1: 0.100 ns). Every clock gate's enable is timed in mode func, with at
+least 2.50 ns of setup at the slow corner and 0.33 ns of hold at the fast one (``make
+b3lp-gate-report``). The video pins miss their window as in release 2.1, by 0.243 ns in setup
+and 0.185 ns in hold at the slow corner, within 8 ps of release 2.1's figures.
