@@ -86,3 +86,12 @@ berkane3-eco-close-1,1fb78cd,signoff,3,65748,,-0.235,,-0.189,0,17,,"three parts 
 b3e-handoff-1,1fb78cd,handoff,3,,,,,,,,,"make b3e-handoff and b3e-handoff-check-bad 5 min each at THREADS=4 on the working layout (routed DEF MD5 02dec8cb...): every read-back passed, every bad copy failed; 6 spares taken; mask change list 14 of 60 layers and datatypes changed, all in Metal1 to Metal5 and Via1 to Via4; make b3e-equiv 39 s EQUIVALENT, b3e-equiv-bad differs at 4 registers"
 ci-14,7a13b79,ci,3,,,,,,,,,"clean-clone make ci (.ci/run) with the four levels side by side passed in 913 s with an empty HOME, release 2.1's function checks included (bench 17 items, coverage, mutants), beside the release-2.1 run"
 release-2.1,1fb78cd,signoff,3,65748,1476602,-0.235,,-0.189,0,17,,"clean clone, empty build folder: make signoff SIGNOFF_LEVELS=berkane3_eco SIGNOFF_OPTIONS=--record THREADS=8 9598 s, SIGNOFF OPEN 27 passed, every failure pending (video window, top_layer and 17 PHY density windows); goals cells added/removed/moved 0 and nets rerouted 26 of at most 45; record wrote 18 figures; own checks exit 0; b3e-handoff and bad copies 447 s exit 0; b3e-equiv EQUIVALENT and b3e-equiv-bad not equal, 124 s; release 2.0's routed DEF rebuilt with MD5 b72428b1..., release 2.1's 02dec8cb..."
+berkane3-lp-function-1,472dd64,signoff,3,,,,,,,,,"--only design,bench,coverage,mutants on release 2.2's patched copy, working checkout, 18 min at -j 8: bench 17 items, coverage 99.6/98.3%, mutants 26/30 and 18/20; the run without a mutant passed, so no gated register raced and only colsum_store stays out of the draw"
+lp-power-2,f071582,power,3,,,,,,,,,"--only power on release 2.2's first layout (no power recovery): 113.70 mW on the workload against release 2.1's 132.35 mW"
+lp-power-3,18bb6d3,power,3,,,,,,,,,"--only power on the layout with power recovery after the clock tree (1,783 cells sized down, 2,517 up, 0.2% less area): 113.66 mW, 0.04 mW below lp-power-2"
+berkane3-lp-close-1,18bb6d3,signoff,3,65124,1452153,-0.243,,-0.185,0,,,"every check but drc and record, working checkout, 46 min at -j 12: SIGNOFF FAIL on faults (a stale fault patch and the DDR faults naming release 2.1's check, mended in 576eb10), slack and routing only on pending rows; power 113.66 mW, IR 1.37/1.09%, core setup +0.604 ns, hold +0.078 ns, lvs 28 of 28, gatesim 24, mutants 26/30 and 18/20; own checks and their bad inputs pass"
+lp-faults-1,576eb10,signoff,3,,,,,,,,,"--only faults after the mended patches: 9 of 9, both gate faults fail the bench"
+berkane3-lp-windows-1,18bb6d3,gds,3,,,,,,,17,,"flow/density_windows.py on release 2.2's GDS: 7 Activ windows and two on each of Metal1 to Metal5 under 25%, all over the D-PHY, as release 2.0's"
+window-floor-lp,576eb10,timing,3,,,,,,,,,"make b3lp-window-report and window_budget.py: slow floor per clk_host edge -0.153 ns rising, -0.334 ns falling (release 2.0's layout read the same way: -0.142, -0.325)"
+b3lp-handoff-1,18bb6d3,handoff,3,,,,,,,,,"make b3lp-handoff and b3lp-handoff-check-bad at THREADS=4 on the working layout: every read-back passed, every bad copy failed; 704 spares, all free"
+b3lp-equiv-1,d3c0852,equiv,3,,,,,,,,,"make b3lp-equiv EQUIVALENT in 28 s; b3lp-equiv-2-1 with the read gates open EQUIVALENT, as synthesized 640 read-register bits and 12 read strobes not proven (boxed SRAMs), 352 s; b3lp-equiv-2-1-bad against release 2.0's RTL INCONCLUSIVE, passes"
