@@ -534,7 +534,8 @@ Clock gates
 ``clock_gate`` wraps the kit's latch-based gate sg13g2_slgcp_1. Gates stop the window, the
 column-sum word registers, each lane stage and the accumulators between frames and whenever the
 stage holds no valid candidate. The gate's test enable is scan_en, so the gates are open while
-the chains shift.
+the chains shift. Release 2.2 adds 33 gates on registers that hold most cycles (Power recovery
+of release 2.2).
 
 Floorplan
 ---------
