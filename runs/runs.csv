@@ -95,3 +95,4 @@ berkane3-lp-windows-1,18bb6d3,gds,3,,,,,,,17,,"flow/density_windows.py on releas
 window-floor-lp,576eb10,timing,3,,,,,,,,,"make b3lp-window-report and window_budget.py: slow floor per clk_host edge -0.153 ns rising, -0.334 ns falling (release 2.0's layout read the same way: -0.142, -0.325)"
 b3lp-handoff-1,18bb6d3,handoff,3,,,,,,,,,"make b3lp-handoff and b3lp-handoff-check-bad at THREADS=4 on the working layout: every read-back passed, every bad copy failed; 704 spares, all free"
 b3lp-equiv-1,d3c0852,equiv,3,,,,,,,,,"make b3lp-equiv EQUIVALENT in 28 s; b3lp-equiv-2-1 with the read gates open EQUIVALENT, as synthesized 640 read-register bits and 12 read strobes not proven (boxed SRAMs), 352 s; b3lp-equiv-2-1-bad against release 2.0's RTL INCONCLUSIVE, passes"
+ci-15,ad26e12,ci,3,,,,,,,,,"clean-clone make ci (.ci/run) with the five levels side by side passed in 1602 s with an empty HOME, release 2.2's function checks, flow to placement, placed-netlist equivalence and early check included, beside the release-2.2 run"
