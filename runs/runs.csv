@@ -97,3 +97,4 @@ b3lp-handoff-1,18bb6d3,handoff,3,,,,,,,,,"make b3lp-handoff and b3lp-handoff-che
 b3lp-equiv-1,d3c0852,equiv,3,,,,,,,,,"make b3lp-equiv EQUIVALENT in 28 s; b3lp-equiv-2-1 with the read gates open EQUIVALENT, as synthesized 640 read-register bits and 12 read strobes not proven (boxed SRAMs), 352 s; b3lp-equiv-2-1-bad against release 2.0's RTL INCONCLUSIVE, passes"
 ci-15,ad26e12,ci,3,,,,,,,,,"clean-clone make ci (.ci/run) with the five levels side by side passed in 1602 s with an empty HOME, release 2.2's function checks, flow to placement, placed-netlist equivalence and early check included, beside the release-2.2 run"
 release-2.2,d3c0852,signoff,3,65124,1452153,-0.243,,-0.185,0,17,,"clean clone, empty build folder: make signoff SIGNOFF_LEVELS=berkane3_lp SIGNOFF_OPTIONS=--record THREADS=8 8600 s, SIGNOFF OPEN 26 passed, every failure pending (video window, top_layer and 17 PHY density windows); power 113.66 mW against at most 119; record wrote 18 figures; own checks exit 0; b3lp-handoff and bad copies 54 s exit 0; b3lp-equiv EQUIVALENT, b3lp-equiv-2-1 passed with the read registers not proven; routed DEF MD5 d41fc989..., equal to the closing run's"
+narrow-rows-2.2,f3bd451,signoff,3,,,-0.243,,-0.185,,,,"signoff --only slack -j 4 on release 2.2's rebuilt routed database (DEF MD5 d41fc989) with the narrowed video window rows: slack OPEN, 35 of 39 items passed, the four failing items (output_setup/func at three corners, output_hold/func/slow, 14 endpoints each) are the four the rows name; shift and fast/typical hold pass; 236 s"
