@@ -329,6 +329,27 @@ The LEF is a CLASS BLOCK of 1240 x 720 um:
 * an obstruction over the whole macro on Metal1 to TopMetal2, cut back around each pin by
   0.6 um (Metal2, Metal3), 2 um (TopMetal1) or 5 um (TopMetal2)
 
+The receiver expects the byte interface to behave as below. The outcome of a start-of-transmission
+error is given in the interface specification (BERKANE-NLM interface, Errors).
+
+==========================  ======================================================================
+pins                        behaviour
+==========================  ======================================================================
+RX_SYNC                     high, with RX_VALID0, in the byte clock that carries packet bytes 0
+                            and 1. A sync one byte clock ahead of the first bytes receives nothing.
+RX_DATA0, RX_DATA1          byte 2n on RX_DATA0, byte 2n+1 on RX_DATA1
+RX_VALID0, RX_VALID1        both high in every cycle of a burst. RX_VALID1 is low in a last cycle
+                            with one byte.
+RX_ERR_SOT                  a one-cycle pulse, either with the RX_SYNC of a burst whose leader had
+                            an error, or alone
+CLK_ACTIVE                  not used
+ENABLE                      while it is 0 the macro presents no burst
+BYTE_CLK                    may stop between bursts, as a clock lane does in non-continuous
+                            mode, and while ENABLE is 0. Before it stops it must run for five
+                            cycles after the last bytes of a burst, which the receiver needs to
+                            pass the burst's last word to the input FIFO.
+==========================  ======================================================================
+
 The Liberty comes in three corners (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C). Every
 byte-side output has a rising-edge arc from BYTE_CLK, whose delay is the clock-to-data time plus
 the drive resistance times the load. BYTE_CLK has no arc because the constraints create
@@ -369,6 +390,16 @@ The analog team must confirm:
 
 * the size, the pin order, the pin positions and the layers of the LEF
 * the byte data window of 1.0 to 4.4 ns after BYTE_CLK, the drive and the load limit
+* that RX_SYNC is high with RX_VALID0 in the byte clock of packet bytes 0 and 1, and that byte
+  2n comes on RX_DATA0 and byte 2n+1 on RX_DATA1
+* that both valids are high in every cycle of a burst, and RX_VALID1 is low only in a last
+  cycle with one byte
+* that RX_ERR_SOT is a one-cycle pulse, with the RX_SYNC of a burst whose leader had an error
+  or alone
+* that CLK_ACTIVE may be left unused
+* that the macro presents no burst while ENABLE is 0
+* that BYTE_CLK stops only between bursts or while ENABLE is 0, and runs for five cycles after
+  the last bytes of a burst before it stops
 * the digital supply current of 8 mA from core VDD
 * the analog supply on dphy_vdda and dphy_vssa, and its order against VDD at power-up
 * the connection of the lanes, REXT and the analog supply through the pad's 587 ohm secondary

@@ -27,7 +27,7 @@ D-PHY macro and carry no core logic.
    * - clk_host
      - in
      - north, east end
-     - host output clock, 50 MHz
+     - host output clock, up to 50 MHz
    * - spi_sck, spi_cs_n, spi_mosi
      - in
      - north
@@ -137,19 +137,21 @@ file is held in reset by a stopped clk_core (see Accesses while clk_core is stop
        burst that starts in the first byte clock after the release is received.
    * - output (out_reset)
      - vid_data, vid_lval and vid_fval are low, and vid_clk keeps running. A frame is being sent
-       from the start of its first line at the output until its last pixel enters the output
+       from the moment the core finishes its first line until its last pixel enters the output
        FIFO, when STATUS.frame_done is set. An output reset at any point in that time, inside a
        line or between two lines, drops the rest of the frame at the pins and sets
        STATUS.output_dropped, and the frame sets no frame_done and is not counted in
-       FRAME_COUNT. While the reset lasts the core drops finished lines instead of stalling. An
-       output reset after a frame's last pixel has entered the FIFO cuts the pixels still
-       waiting there (at most 8) at the pins. That frame has already been counted, and
-       output_dropped is not set for it. After the release the output starts again with the
-       next frame whose first line the core finishes.
+       FRAME_COUNT. While the reset lasts the core drops finished lines instead of stalling,
+       so a frame whose first line the core finishes during the reset is dropped whole and
+       sets output_dropped as well. An output reset after a frame's last pixel has entered the
+       FIFO cuts the pixels still waiting there (at most 8) at the pins. That frame has
+       already been counted, and output_dropped is not set for it. After the release the
+       output starts again with the next frame whose first line the core finishes.
    * - core (core_reset)
      - The filter pipeline, the line store, the output queue and the frame state are cleared,
        together with the receiver and the output. Registers and tables keep their values.
-       After the release the next frame start is taken.
+       No STATUS bit is set, and a frame that it clears is not counted. After the release the
+       next frame start is taken.
    * - SPI (spi_cs_n high)
      - A frame cut short is discarded: no register is written. An access that an earlier
        frame left held stays held. The next frame starts with the next falling edge of
@@ -324,7 +326,8 @@ and ignore writes.
      - RO
      - 0
      - bit r mod 32 of word r / 32 is set when row r of the current frame had a CRC error,
-       all cleared at each frame start
+       all cleared at each frame start that is taken (a frame start ignored with enable 0
+       keeps them)
    * - 0x0100 to 0x011F
      - VST_TABLE
      - RW
@@ -374,7 +377,8 @@ CONTROL fields:
    * - 0
      - enable
      - frames are accepted. A frame start while 0 closes an open frame as an abort
-       (STATUS.frame_abort) and is then ignored with its frame.
+       (STATUS.frame_abort) and is then ignored with its frame. Clearing it inside a frame
+       lets that frame finish, because it acts only at the next frame start.
    * - 1
      - rx_reset
      - holds the byte domain and the input FIFO in reset
@@ -405,8 +409,8 @@ whose IRQ_ENABLE bit is 1. An event in the same cycle as the clearing write leav
      - a line's payload CRC-16 failed; the line is kept
    * - 1
      - ecc_corrected
-     - a one-bit header error was corrected in a frame start, frame end or RAW12 packet of
-       virtual channel 0
+     - a one-bit error in the packet header, its six ECC bits included, was corrected in a
+       frame start, frame end or RAW12 packet of virtual channel 0
    * - 2
      - header_error
      - a header had an uncorrectable (two-bit) error; inside a frame it aborts the frame
@@ -438,8 +442,11 @@ whose IRQ_ENABLE bit is 1. An event in the same cycle as the clearing write leav
        the pins, and no output reset came while the frame was being sent
    * - 11
      - output_dropped
-     - an output reset came while a frame was being sent, and the rest of the frame was
-       dropped (see Clock domains and resets)
+     - an output reset came while a frame was being sent, or the core finished a frame's first
+       line during an output reset, and the rest of the frame was dropped (see Clock domains
+       and resets). It is set while the reset lasts and again for each later line of the cut
+       frame that the core drops, also after the release, so the host clears it after the cut
+       frame's end.
 
 Tables
 ------
@@ -499,7 +506,8 @@ FRAME_COUNT. A lost frame end after 240 lines changes nothing.
 
 A frame holds exactly 240 lines. The sensor must keep its line period at least 320 x S core
 cycles (see LANES in Registers) and its frame blanking at least four line periods.
-The filtered frame leaves the output about three line periods after its last line arrives.
+The last line of the filtered frame has left the output about four line periods (at most 4.1)
+after the frame's last line arrives.
 
 Video output
 ------------
@@ -524,12 +532,21 @@ vid_clk:
 vid_lval is high for exactly 640 clk_host cycles for each of the 240 lines, with no gap inside
 a line. vid_fval rises one clk_host cycle before the first vid_lval of a frame and falls one
 cycle after the last. vid_data, vid_lval and vid_fval switch within 1.0 ns of the vid_clk edge
-at the pad with 10 pF load. vid_data is 0 whenever vid_lval is low.
+at the pad with 10 pF load. vid_data is 0 whenever vid_lval is low. The pins switch only at
+vid_clk edges, also when a reset is asserted. rst_n, out_reset and core_reset are asserted
+asynchronously in the host domain, but each pin's DDR cell still sends the half that it has
+loaded for the next vid_clk edge, so the pins are low from the second vid_clk edge after the
+assertion, at most one clk_host period later.
 
 A line is sent only once it is completely filtered, so vid_lval never breaks. Finished lines
 wait in an output queue of 1,536 pixels (4.8 lines) and cross to clk_host through an 8-entry
 FIFO. A line starts at the port once four of its pixels wait in that FIFO. Lines follow at the
 sensor's line period.
+
+The core refills the output FIFO at one pixel per 4 core cycles or faster, and the port takes a
+pixel in two clk_host cycles. clk_core must therefore be at least twice clk_host, or lines do
+not stay whole at the pins. clk_host must also be fast enough for the 640 cycles of a line to fit
+in the sensor's line period. BYTE_CLK runs at up to 80 MHz.
 
 clk_core must run while a frame leaves the output. If it stops while a line is at the pins, the
 port sends zero taps for each pixel that has not reached the output FIFO in time and still ends
@@ -551,24 +568,35 @@ Errors
      - outcome
    * - payload CRC error
      - The line is used as received. STATUS.crc_error, CRC_COUNT and the row's CRC_ROWS bit
-       are set. The frame continues.
+       are set. The frame continues. A line that is not used (outside a frame, after an abort
+       or after the 240th line) sets none of them.
    * - one-bit header error
      - Corrected. STATUS.ecc_corrected is set. The packet is used.
    * - inside a frame: two-bit header error, word count other than 1920, short line, input
        FIFO overflow, start-of-transmission error, frame end before 240 lines
      - The frame is aborted: the line being sent at the output is completed, then vid_lval
        and vid_fval stay low, and input is discarded until the next frame start. The cause's
-       STATUS bit and STATUS.frame_abort are set.
-   * - two-bit header error or start-of-transmission error outside a frame
-     - The cause's STATUS bit is set. Nothing else changes.
+       STATUS bit and STATUS.frame_abort are set. After a start-of-transmission error the
+       burst's own packet is used as outside a frame. A frame aborted after its lines 0 to n-1
+       leaves at most its rows 0 to n-5 at the output, because a row is released only once
+       four more lines have begun.
+   * - two-bit header error outside a frame
+     - The packet is dropped and STATUS.header_error is set. Nothing else changes.
+   * - start-of-transmission error outside a frame
+     - STATUS.sot_error is set and the burst's packet is used, so a frame start in it opens
+       its frame.
    * - receiver reset inside a frame
      - The frame is aborted as above when the next frame start arrives, whether
-       CONTROL.enable is 1 or 0, and STATUS.frame_abort is set.
+       CONTROL.enable is 1 or 0. STATUS.frame_abort alone is set, without early_frame_end,
+       and the frame start then starts its frame if CONTROL.enable is 1.
    * - frame start inside a frame
      - The open frame is aborted as above. STATUS.early_frame_end and STATUS.frame_abort are
        set. The new frame starts if CONTROL.enable is 1 and is ignored otherwise.
-   * - a 241st line
-     - Dropped. STATUS.extra_line is set.
+   * - fault after the 240th line of a frame, before its frame end
+     - The frame is complete, and no fault aborts it. A two-bit header error sets
+       STATUS.header_error alone. A start-of-transmission error sets STATUS.sot_error, and the
+       burst's packet is then handled as any other. Every RAW12 packet, short or of any word
+       count, is dropped and sets STATUS.extra_line alone.
    * - other data type or virtual channel
      - Ignored.
    * - all weights zero at a pixel
@@ -589,6 +617,8 @@ Requests that meet
        the new value is not defined
    * - STATUS write-1-to-clear in the same cycle as an event on that bit
      - the bit stays set
+   * - CRC_COUNT written in the same cycle as a CRC error
+     - the count becomes 1
    * - line-buffer word written by the input and read by the window in one slot
      - never happens in the same cycle: each line buffer has one access per cycle and a
        fixed slot schedule, and a row is written only into columns that the window has

@@ -269,7 +269,8 @@ no previous slot 319. A priming pass (-3) runs just its slots 317 to 319 ahead o
 load the window and the third to make C(0).
 
 A frame runs 242 passes (centers -2 to 239). Pass y may issue slot x only once rows up to
-clamp(y+3) and columns up to clamp(x+3) have been written. After the frame's last line the
+clamp(y+3) and columns up to clamp(x+3) have been written. Slots 317 to 319 preload the next
+row, so they also need columns 0 to 2 of row clamp(y+4). After the frame's last line the
 passes over centers 237 to 239 still run, one line period each. The next frame's pass -2 waits
 for that frame's row 1, so these passes need two line periods of blanking, and the four
 required leave two to spare.
@@ -458,8 +459,8 @@ in flight.
      - one event of a kind per burst at most, and bursts are far more than three core cycles
        apart
    * - CONTROL.enable, core to byte
-     - level through ``sync_bit``
-     - static while frames run
+     - level through ``sync_bit``. The receiver and the core read it only at a frame start.
+     - may change inside a frame
    * - domain resets
      - ``reset_sync`` per domain
      - release timed by the synchronizer's two flops

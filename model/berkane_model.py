@@ -237,9 +237,11 @@ class Receiver:
             self.events[event] += 1
 
     def receive(self, burst, sot_error=False):
+        # A start-of-transmission error comes alone or with its burst, which is decoded as usual.
         if sot_error:
             self.fault("sot_error")
-            return
+            if not burst:
+                return
 
         # A burst too short to hold a header is treated like a short line.
         if len(burst) < 4:

@@ -54,9 +54,19 @@ def run_receiver(bursts):
     for burst in bursts:
         if burst is None:
             receiver.receive(b"", sot_error=True)
+        elif isinstance(burst, tuple):
+            receiver.receive(burst[1], sot_error=True)
         else:
             receiver.receive(burst)
     return receiver, model.collect_frames(receiver.words)
+
+
+def with_sot(burst):
+    return ("sot", burst)
+
+
+def only_events(receiver, **counts):
+    return all(receiver.events[name] == counts.get(name, 0) for name in model.EVENTS)
 
 
 def flip(packet, bit):
@@ -124,6 +134,24 @@ def test_receiver():
     receiver, frames = run_receiver(bursts)
     expect(len(frames) == 1 and receiver.events["sot_error"] == 1
            and receiver.words[-1][0] == model.KIND_LINE_STATUS, "fault after the 240th line counted, no abort")
+
+    bursts = [with_sot(clean[0])] + clean[1:]
+    receiver, frames = run_receiver(bursts)
+    expect(len(frames) == 1 and np.array_equal(frames[0].pixels, words)
+           and only_events(receiver, sot_error=1), "frame start with an SoT error outside a frame opens its frame")
+
+    bursts = clean[:21] + [with_sot(clean[0])] + clean[1:]
+    receiver, frames = run_receiver(bursts)
+    expect(len(frames) == 1 and np.array_equal(frames[0].pixels, words)
+           and only_events(receiver, sot_error=1)
+           and (model.KIND_ABORT, model.EVENTS.index("sot_error")) in receiver.words,
+           "frame start with an SoT error in a frame aborts it and starts the next")
+
+    wrong_count = model.long_packet(model.DT_RAW12, clean[4][4:4 + model.LINE_BYTES - 3])
+    late = [with_sot(clean[1]), flip(flip(clean[2], 3), 13), clean[3][:700], wrong_count]
+    receiver, frames = run_receiver(clean[:-1] + late + [clean[-1]])
+    expect(len(frames) == 1 and only_events(receiver, sot_error=1, header_error=1, extra_line=3)
+           and receiver.words[-1][0] == model.KIND_LINE_STATUS, "faults after the 240th line abort nothing")
 
     other_channel = model.long_packet(model.DT_RAW12, clean[3][4:4 + model.LINE_BYTES], channel=1)
     other_type = model.long_packet(0x2D, bytes(100))
