@@ -58,7 +58,13 @@ def run_points(run):
     differ = []
     for difference in report.get("comparison", {}).get("differences", []):
         differ.append((difference.get("candidate") or difference.get("golden"), "differs in a trace"))
-    undecided = [(point, "left open") for point in report.get("diagnosis", {}).get("open", [])]
+    undecided = []
+    for point in report.get("diagnosis", {}).get("open", []):
+        # The diagnosis names an open point as a string or as an object with its reason.
+        if isinstance(point, dict):
+            undecided.append((point.get("point", ""), point.get("reason") or "left open"))
+        else:
+            undecided.append((point, "left open"))
     for reason in report.get("reasons", []):
         undecided += [(point, reason.get("code", "")) for point in reason.get("objects", [])]
     return differ, undecided
