@@ -85,7 +85,7 @@ signoff:
 			berkane_eco) $(MAKE) -k eco-checks;; \
 			berkane3) $(MAKE) -k b3-checks b3-checks-bad;; \
 			berkane3_eco) $(MAKE) -k b3e-checks;; \
-			berkane3_lp) $(MAKE) -k b3lp-checks b3lp-checks-bad;; \
+			berkane3_lp) $(MAKE) -k b3lp-checks b3lp-checks-bad b3lp-abort-check;; \
 		esac; echo $$? > $(SIGNOFF_OUT)/$${level}_checks.exit; done
 	for level in $(SIGNOFF_LEVELS); do \
 		for result in $$level $${level}_checks; do [ "$$(cat $(SIGNOFF_OUT)/$$result.exit)" = 0 ] || exit 1; done; done
@@ -199,7 +199,7 @@ ci-b3:
 ci-b3e:
 	$(MAKE) function-berkane3-eco
 
-# Release 2.2's function, its flow to placement, the placed netlist's equivalence and the early check.
+# Release 2.3's function, its flow to placement, the placed netlist's equivalence and the early check.
 ci-b3lp:
 	$(MAKE) -j 1 $(CI_B3LP)
 

@@ -1,11 +1,12 @@
-# THREE-LANE PART AT LOWER POWER (level berkane3_lp, release 2.2)
-# Release 2.1's copy of the RTL and testbench takes one more patch, the clock gates on registers
-# that hold most cycles. The testbench, the cases and the workload are release 2.1's. The layout is
-# a full run of the derivative's flow on the patched RTL, with the derivative's outline, floorplan
+# THREE-LANE PART AT LOWER POWER (level berkane3_lp, release 2.3)
+# Release 2.1's copy of the RTL and testbench takes three more patches: the clock gates on
+# registers that hold most cycles, the frame control's mend for the abort of a pending frame, and
+# the testbench run of that abort. The cases and the workload are release 2.1's. The layout is a
+# full run of the derivative's flow on the patched RTL, with the derivative's outline, floorplan
 # and spare cells and a settings file that adds only the power recovery.
 B3LP_DIR ?= build/berkane3_lp
 B3LP_SRC = $(B3LP_DIR)/src
-B3LP_PATCHES = $(B3E_PATCHES) berkane3/low_power.patch
+B3LP_PATCHES = $(B3E_PATCHES) berkane3/low_power.patch berkane3/pending_abort.patch berkane3/pending_abort_test.patch
 B3LP_DESIGN = $(B3LP_DIR)/design.json
 B3LP_SYNTH_DIR = $(B3LP_DIR)/synth
 B3LP_NETLIST = $(B3LP_SYNTH_DIR)/berkane_chip.v
@@ -60,11 +61,11 @@ b3lp-early: $(B3LP_NETLIST)
 	$(b3lp_make) $(B3LP_FLOW_DIR)/place.odb
 	$(SIGNOFF_B3LP) --early $(B3LP_FLOW_DIR)/place.def --out $(SIGNOFF_OUT)/early_b3lp
 
-# The placed netlist, spare cells, scan and clock gates included, against release 2.2's RTL.
+# The placed netlist, spare cells, scan and clock gates included, against the level's RTL.
 b3lp-equiv-place: $(B3LP_NETLIST)
 	$(b3lp_make) equiv-place
 
-# The video pins' output window per corner and clk_host edge on release 2.2's layout; read with
+# The video pins' output window per corner and clk_host edge on the level's layout; read with
 # flow/window_budget.py --edges berkane3_lp=$(B3LP_FLOW_DIR).
 .PHONY: b3lp-window-report
 b3lp-window-report:
@@ -90,8 +91,23 @@ b3lp-checks-bad: $(B3LP_DESIGN)
 b3lp-ddr-order-check:
 	$(b3lp_check_make) ddr-order-check
 
+# ABORT AFTER A WHOLE FRAME
+# The bench run of design review finding 47 in the simulator, on the copy as it stands. Sign-off's
+# bench check holds only design.json's twelve runs, so this check is the one that the fault without
+# the frame control's mend must fail.
+B3LP_ABORT_LOG = $(B3LP_CHECK_DIR)/abort_after_frame.log
+
+.PHONY: b3lp-abort-check
+b3lp-abort-check:
+	mkdir -p $(B3LP_CHECK_DIR)
+	$(SIM) $(SIM_BENCH_OPTIONS) $(SIM_TOP) berkane_tb -f checks/models.f $$(ls $(B3LP_SRC)/rtl/*.v | sort) \
+		$(B3LP_SRC)/tb/berkane_tb.sv +test=abort_after_frame > $(B3LP_ABORT_LOG) 2>&1; status=$$?; \
+		grep -E '^BENCH|line periods after' $(B3LP_ABORT_LOG); \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(B3LP_ABORT_LOG); then \
+		echo "abort after a whole frame failed, see $(B3LP_ABORT_LOG)"; exit 1; fi
+
 # HAND-OFF
-# Release 2.0's views and read-backs on release 2.2's routed database, with the spare list, whose
+# Release 2.0's views and read-backs on the level's routed database, with the spare list, whose
 # spares are all free.
 B3LP_SPARE_LIST = $(B3LP_HANDOFF_DIR)/spare_cells.csv
 b3lp_handoff_make = $(b3lp_make) -o $(B3LP_FLOW_DIR)/eco.odb -o $(B3LP_FLOW_DIR)/berkane_chip.gds HANDOFF_DIR=$(B3LP_HANDOFF_DIR)
@@ -109,7 +125,7 @@ $(B3LP_SPARE_LIST): handoff/spare_list.tcl $(B3LP_FLOW_DIR)/eco.odb
 		> $(B3LP_HANDOFF_DIR)/spare_list.log 2>&1 || (tail -20 $(B3LP_HANDOFF_DIR)/spare_list.log; exit 1)
 	grep '^spare list' $(B3LP_HANDOFF_DIR)/spare_list.log
 
-# The spare targets run in the make of b3lp_handoff_make, whose HANDOFF_DIR is release 2.2's.
+# The spare targets run in the make of b3lp_handoff_make, whose HANDOFF_DIR is the level's.
 b3lp-spare-check: $(B3LP_SPARE_LIST)
 	$(call handoff_check,,check_spares,spares); $(call handoff_result,spares,spares)
 

@@ -15,7 +15,9 @@ reading of release 2.0's function at its pins, made from the interface specifica
 its RTL by reading only. Each was then run on release 2.0's RTL with its bench run, and the rows
 of findings 38 and 41 say where the run showed more than the reading. Findings 42 to 46 come
 from a reading of the power-recovery order of release 2.2 (level berkane3_lp) against the
-requirements, the plan, the RTL and the kit's views, made before its RTL change. Every row gives the
+requirements, the plan, the RTL and the kit's views, made before its RTL change. Finding 47 comes
+from a case run at the pins of release 2.2's RTL, an abort of a frame started in the blanking
+after a whole frame. Every row gives the
 failing case, its severity, the fix that the design or the plan carries or the reason for none,
 and the test or run of this project that covers it.
 
@@ -482,3 +484,21 @@ and the test or run of this project that covers it.
        and each gate's enable is reported as a timed endpoint with its slack. In shift every
        gate is held open by scan_en, as the plan says.
      - sign-off's timing in mode func at three corners; make b3lp-gate-report
+   * - 47
+     - A frame start taken in the four line periods after a whole frame's end, while the engine
+       still runs that frame's passes 236 to 239, resets the write position to row 0 of the new
+       frame. The frame control held those passes ready only through the pending start, so an
+       abort of the new frame before its passes began (an early frame end, or a two-bit header
+       error on its next packet) left the passes waiting for rows of the next frame. The whole
+       frame's last four lines then left one for each line of the next frame, vid_fval stayed
+       high, and the next frame overflowed the input FIFO and was cut after 4 lines, with
+       FRAME_COUNT short by one. Without a next frame the whole frame never ended.
+     - serious
+     - Release 2.3 keeps a flag for the running frame, set when its 240th row is written and
+       cleared when the engine starts the next frame, and the passes' readiness rests on that
+       flag and the frame's own write position alone. The frame control was read for the other
+       states that a frame start or the abort of a pending frame changes (the pop position,
+       the write guard, the window read, CRC_ROWS and the status pulses), and each belongs to
+       the new frame or leaves the running one alone.
+       Releases 1.0 to 2.2 keep the fault.
+     - bench run test=abort_after_frame (both causes, at LANES 3); fault pending_abort_unmended

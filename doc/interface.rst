@@ -602,6 +602,13 @@ Errors
    * - all weights zero at a pixel
      - The pixel's own stabilized taps are sent through IVST_TABLE.
 
+Releases 1.0 to 2.2 let the abort of a frame reach the whole frame before it. When a frame
+start comes within about four line periods of a whole frame's end and its frame is aborted
+before any of its lines arrive, the whole frame's last four lines leave only one for each line
+of the next frame, and vid_fval stays high until then. The next frame overflows the input FIFO
+and is aborted after about four lines, so FRAME_COUNT counts the whole frame but not the next
+one. With no next frame, the whole frame never ends (design review, finding 47).
+
 Requests that meet
 ------------------
 

@@ -378,3 +378,15 @@ csi_rx.v:289, ``abort_cause[0]`` stuck at 0       The cause travels in the low b
 ================================================  ================================================
 
 Release 2.2's testbench is release 2.1's, unchanged, so no new run was added for either.
+
+Release 2.3
+-----------
+
+Run lp23-function-1 (``--only lock,design,bench,coverage,mutants,gatesim,faults``, working
+checkout with the frame control's mend and the run test=abort_after_frame) judged release 2.3's
+copy with seventeen runs. The mend moved the draw again: it catches 27 of 30 in all modules, one
+above the bar of 26, and 18 of 20 in control logic. The mutant analysis proved ``abort_cause[0]``
+stuck at 0 equivalent in this draw, so it no longer counts as a survivor. The three survivors of
+all modules (the read strobe's ``en`` stuck at 1 in line buffer 7, the inverted clock on a lane's
+centre gate, the byte clock at its mux) and the two of control logic (video_out's frame-done term
+and the frame number's load) are the ones described above, and no run was added for them.

@@ -1,5 +1,5 @@
-# Release 2.2: release 2.1's function on the three-lane part, with clock gates on the registers that
-# hold most cycles
+# Release 2.3: release 2.1's function on the three-lane part, with clock gates on the registers that
+# hold most cycles and the frame control's mend for the abort of a pending frame
 include = "signoff/berkane3_lp.limits.toml"
 name = "berkane3_lp"
 design = "build/berkane3_lp/design.json"
@@ -10,13 +10,13 @@ synth = "build/berkane3_lp/synth/berkane_chip.v"
 def = "build/berkane3_lp/flow/eco.def"
 gds = "build/berkane3_lp/flow/berkane_chip.gds"
 
-# The runs of findings 37, 38, 39 and 41 (design review). The bench takes twelve runs at most, and
-# release 1.1's twelve stay in design.json, so these are a second bench of the same top and the
+# The runs of findings 37, 38, 39, 41 and 47 (design review). The bench takes twelve runs at most,
+# and release 1.1's twelve stay in design.json, so these are a second bench of the same top and the
 # same testbench file; they count for coverage and mutants.
 [[extra_bench]]
 top = "berkane_tb"
 files = ["build/berkane3_lp/src/tb/dphy_feed.sv", "build/berkane3_lp/src/tb/berkane_tb.sv"]
-plusargs = ["+test=reset_out_gap", "+test=burst_packets", "+test=reset_rx_disabled", "+test=core_clock_stop"]
+plusargs = ["+test=reset_out_gap", "+test=burst_packets", "+test=reset_rx_disabled", "+test=core_clock_stop", "+test=abort_after_frame"]
 timescale = "1ns/1ps"
 
 [[mode]]
@@ -179,3 +179,10 @@ fails = "bench"
 [[fault]]
 patch = "build/berkane3_lp/faults/read_gate_closed.patch"
 fails = "bench"
+
+# The frame control without its mend: the run of the abort after a whole frame must see that
+# frame stall. The run is one of the extra bench's, so the project's own check runs it.
+[[fault]]
+patch = "build/berkane3_lp/faults/pending_abort_unmended.patch"
+command = "make b3lp-abort-check"
+says = "BENCH FAIL frame before an early frame end"
