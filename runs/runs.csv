@@ -98,3 +98,9 @@ b3lp-equiv-1,d3c0852,equiv,3,,,,,,,,,"make b3lp-equiv EQUIVALENT in 28 s; b3lp-e
 ci-15,ad26e12,ci,3,,,,,,,,,"clean-clone make ci (.ci/run) with the five levels side by side passed in 1602 s with an empty HOME, release 2.2's function checks, flow to placement, placed-netlist equivalence and early check included, beside the release-2.2 run"
 release-2.2,d3c0852,signoff,3,65124,1452153,-0.243,,-0.185,0,17,,"clean clone, empty build folder: make signoff SIGNOFF_LEVELS=berkane3_lp SIGNOFF_OPTIONS=--record THREADS=8 8600 s, SIGNOFF OPEN 26 passed, every failure pending (video window, top_layer and 17 PHY density windows); power 113.66 mW against at most 119; record wrote 18 figures; own checks exit 0; b3lp-handoff and bad copies 54 s exit 0; b3lp-equiv EQUIVALENT, b3lp-equiv-2-1 passed with the read registers not proven; routed DEF MD5 d41fc989..., equal to the closing run's"
 narrow-rows-2.2,f3bd451,signoff,3,,,-0.243,,-0.185,,,,"signoff --only slack -j 4 on release 2.2's rebuilt routed database (DEF MD5 d41fc989) with the narrowed video window rows: slack OPEN, 35 of 39 items passed, the four failing items (output_setup/func at three corners, output_hold/func/slow, 14 endpoints each) are the four the rows name; shift and fast/typical hold pass; 236 s"
+lp23-layout-1,c918489,signoff,3,65059,1444527,-0.237,,-0.187,0,,62.2,"release 2.3's new layout (routed DEF MD5 02b92ed5), working checkout, --only of every layout and timing check at -j 8, 19 min: all pass but slack and routing on pending rows (video window, top_layer); goals errored for want of the bench figures; power 114.46 mW, core setup +0.310 ns, IR 1.35%"
+lp23-function-1,c918489,signoff,3,,,,,,,,,"--only lock,design,bench,coverage,mutants,gatesim,faults at -j 10, 30 min: bench 17 items, coverage 99.6/98.4%, gatesim 24, mutants 27/30 and 18/20; faults 9 of 10, the unmended frame control passed the bench check, whose twelve runs lack test=abort_after_frame"
+lp23-faults-1,c918489,signoff,3,,,,,,,,,"--only faults with the unmended fault judged by make b3lp-abort-check: 10 of 10 in 582 s"
+window-floor-2.3,c918489,layout,3,,,-0.225,,-0.171,,,,"make b3lp-window-report on release 2.3's layout: floor per clk_host edge at slow -0.145 ns rising, -0.327 ns falling (release 2.2: -0.153, -0.334)"
+windows-2.3,c918489,gds,3,,,,,,,17,,"flow/density_windows.py on release 2.3's GDS: 7 Activ windows and two on each of Metal1 to Metal5 under 25%, all over the D-PHY"
+b3lp-equiv-2,c918489,equiv,3,,,,,,,,,"make b3lp-equiv EQUIVALENT in 27 s; b3lp-equiv-2-1 against release 2.1's RTL with the mend: gates held open EQUIVALENT in 73 s, as built INCONCLUSIVE at 16 SRAM address pins after 276 s, summary passed once the point list read the checker's object form (652 read-register bits not proven)"
