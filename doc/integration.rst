@@ -906,9 +906,7 @@ the vst, ivst and weight table entries, the SRAM read registers, the FIFO storag
 register file's access and control registers. Its die, pads, pad order, pins, clocks, port timing,
 SRAMs, floorplan, power grid and 64 spare groups are release 2.1's. The layout is made anew from
 the patched RTL, so cells do not stand where release 2.1 has them, and a change in metal must be
-planned on release 2.2's own spare list. ``make b3lp-layout`` builds it into
-``build/berkane3_lp/flow``, and ``make b3lp-handoff`` writes its views into
-``build/berkane3_lp/handoff``, with a spare list in which every spare is free.
+planned on release 2.2's own spare list.
 
 Changes at the pins and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -970,3 +968,71 @@ with 0.078 ns (release 2.1: 0.100 ns). Every clock gate's enable is timed in mod
 least 2.50 ns of setup at the slow corner and 0.33 ns of hold at the fast one (``make
 b3lp-gate-report``). The video pins miss their window as in release 2.1, by 0.243 ns in setup
 and 0.185 ns in hold at the slow corner, within 8 ps of release 2.1's figures.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the frame control mended for the abort of a frame that starts
+just after a whole frame (design review, finding 47). Its die, pads, pad order, pins, clocks,
+port timing, SRAMs, floorplan, power grid and 64 spare groups are release 2.2's. The layout is
+made anew, so a change in metal must be planned on release 2.3's own spare list, in which every
+spare is free. ``make b3lp-layout`` builds it into ``build/berkane3_lp/flow``, and ``make
+b3lp-handoff`` writes its views into ``build/berkane3_lp/handoff``.
+
+Changes at the pins and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPI map, the reset values and LANES (0x00000903) are release 2.2's. One outcome changes. In
+releases 1.0 to 2.2, a frame start in the four line periods after a whole frame's end whose frame
+is aborted before any of its lines holds the whole frame's last four lines until the next frame's
+lines arrive, and the next frame is cut by an input FIFO overflow. In release 2.3 the aborted
+frame sets only its cause and frame_abort, and the whole frame and the next one leave whole and
+are counted (interface specification, Errors). The chains hold 11,843 flops, one more than
+release 2.2 for the running frame's complete flag.
+
+Power, IR drop and supply pads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip draws 114.5 mW on the workload at the typical corner (run release-2.3, release 2.2:
+113.7 mW), the D-PHY's estimated 9.6 mW included. Static IR drop is 1.35% of 1.2 V (16.2 mV) on
+VDD and 1.09% (13.1 mV) on VSS (release 2.2: 1.37% and 1.09%), against the limit of 3%. The
+worst core supply pad carries 23.3 mA (u_pad_vss_west1) against its limit of 1,120 mA (release
+2.2: 23.1 mA). The drop and the currents include the D-PHY's 8 mA.
+
+Timing
+~~~~~~
+
+The core meets setup at the slow corner with 0.31 ns in hand (release 2.2: 0.60 ns) and hold
+with 0.124 ns (release 2.2: 0.078 ns). Every clock gate's enable is timed in mode func, with at
+least 2.38 ns of setup at the slow corner and 0.37 ns of hold at the fast one (``make
+b3lp-gate-report``). The video pins miss their window by 0.237 ns in setup and 0.187 ns in hold
+at the slow corner, within 6 ps of release 2.2's figures.
+
+Density windows (release 2.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same windows overlap the PHY and stay under 25% in our GDS. The analog team's layout must
+bring these densities over the PHY's part of each window. The figures come from
+``flow/density_windows.py`` on release 2.3's GDS (run windows-2.3):
+
+=======  ========================  =========  ========  =====  ==========
+layer    window (um)               PHY share  our fill  best   PHY brings
+=======  ========================  =========  ========  =====  ==========
+Activ    (400, 0)-(1200, 800)      54.6%      18.2%     18.6%  12.4%
+Activ    (400, 400)-(1200, 1200)   85.4%      4.3%      4.7%   24.3%
+Activ    (400, 800)-(1200, 1600)   35.4%      23.3%     23.9%  4.9%
+Activ    (800, 0)-(1600, 800)      54.6%      18.5%     18.9%  12.0%
+Activ    (800, 400)-(1600, 1200)   85.4%      4.3%      4.6%   24.2%
+Activ    (800, 800)-(1600, 1600)   35.4%      23.1%     23.6%  5.4%
+Activ    (1200, 400)-(2000, 1200)  42.7%      17.8%     17.9%  16.8%
+Metal1   (400, 400)-(1200, 1200)   85.4%      7.8%      8.0%   20.1%
+Metal1   (800, 400)-(1600, 1200)   85.4%      7.6%      7.8%   20.3%
+Metal2   (400, 400)-(1200, 1200)   85.4%      8.2%      8.3%   19.7%
+Metal2   (800, 400)-(1600, 1200)   85.4%      8.2%      8.3%   19.7%
+Metal3   (400, 400)-(1200, 1200)   85.4%      8.5%      8.6%   19.3%
+Metal3   (800, 400)-(1600, 1200)   85.4%      7.8%      7.8%   20.2%
+Metal4   (400, 400)-(1200, 1200)   85.4%      11.5%     11.8%  15.8%
+Metal4   (800, 400)-(1600, 1200)   85.4%      10.9%     11.3%  16.6%
+Metal5   (400, 400)-(1200, 1200)   85.4%      11.8%     11.9%  15.5%
+Metal5   (800, 400)-(1600, 1200)   85.4%      10.7%     10.8%  16.8%
+=======  ========================  =========  ========  =====  ==========

@@ -104,3 +104,6 @@ lp23-faults-1,c918489,signoff,3,,,,,,,,,"--only faults with the unmended fault j
 window-floor-2.3,c918489,layout,3,,,-0.225,,-0.171,,,,"make b3lp-window-report on release 2.3's layout: floor per clk_host edge at slow -0.145 ns rising, -0.327 ns falling (release 2.2: -0.153, -0.334)"
 windows-2.3,c918489,gds,3,,,,,,,17,,"flow/density_windows.py on release 2.3's GDS: 7 Activ windows and two on each of Metal1 to Metal5 under 25%, all over the D-PHY"
 b3lp-equiv-2,c918489,equiv,3,,,,,,,,,"make b3lp-equiv EQUIVALENT in 27 s; b3lp-equiv-2-1 against release 2.1's RTL with the mend: gates held open EQUIVALENT in 73 s, as built INCONCLUSIVE at 16 SRAM address pins after 276 s, summary passed once the point list read the checker's object form (652 read-register bits not proven)"
+ci-16,c049bd3,ci,3,,,,,,,,,"clean-clone make ci (.ci/run) with an empty HOME passed in 2140 s beside the release-2.3 run, release 2.3's function checks with test=abort_after_frame in the extra bench, its flow to placement, placed-netlist equivalence and early check included"
+release-2.3,7aee7b0,signoff,3,65059,1444527,-0.237,,-0.187,0,17,62.2,"clean clone, empty build folder: make signoff SIGNOFF_LEVELS=berkane3_lp SIGNOFF_OPTIONS=--record THREADS=8 11090 s, SIGNOFF OPEN 26 passed, every failure pending (video window four items, top_layer and 17 PHY density windows); power 114.46 mW against at most 119; faults 10 of 10; record wrote 18 figures; own checks with the abort run exit 0; b3lp-handoff and bad copies 72 s exit 0; b3lp-equiv EQUIVALENT, b3lp-equiv-2-1 passed with the read registers not proven; routed DEF MD5 02b92ed5, equal to lp23-layout-1"
+b3lp-equiv-bad-2,7aee7b0,equiv,3,,,,,,,,,"make b3lp-equiv-2-1-bad in the working checkout on release 2.3's netlist: the proof against release 2.0's RTL fails, exit 0 of the target in 282 s"

@@ -55,22 +55,22 @@ berkane3_eco,timed_endpoints,58222
 berkane3_eco,wire_length_um,6.25372e+06
 berkane3_lp,bench_lanes,3
 berkane3_lp,bench_pixel_cycles,9
-berkane3_lp,cell_area_um2,1.45215e+06
+berkane3_lp,cell_area_um2,1.44453e+06
 berkane3_lp,core_area_um2,6.65696e+06
 berkane3_lp,die_area_um2,1.09261e+07
-berkane3_lp,excepted_endpoints,34577
+berkane3_lp,excepted_endpoints,34582
 berkane3_lp,exceptions,39
-berkane3_lp,hold_slack_ns,-0.184862
+berkane3_lp,hold_slack_ns,-0.187162
 berkane3_lp,lane_cycles_over_first,24
 berkane3_lp,max_delays_ns,8
 berkane3_lp,multicycles,3
 berkane3_lp,period_ns,8.695
 berkane3_lp,pixel_rate_mpix,12.7787
-berkane3_lp,power_mw,113.661
-berkane3_lp,setup_slack_ns,-0.243048
-berkane3_lp,synth_cells,65124
-berkane3_lp,timed_endpoints,58340
-berkane3_lp,wire_length_um,6.10708e+06
+berkane3_lp,power_mw,114.465
+berkane3_lp,setup_slack_ns,-0.23671
+berkane3_lp,synth_cells,65059
+berkane3_lp,timed_endpoints,58345
+berkane3_lp,wire_length_um,6.24427e+06
 berkane_eco,bench_lanes,2
 berkane_eco,bench_pixel_cycles,13
 berkane_eco,cell_area_um2,1.35787e+06

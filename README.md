@@ -9,48 +9,76 @@ L-shaped core inside a 68-pad ring. Each release is signed off flat as one level
 as `berkane`, release 1.1, an ECO of its SPI port on release 1.0's routed database, as
 `berkane_eco`, release 2.0, release 1.1's function at the plan's three candidate lanes, as
 `berkane3`, release 2.1, a change in metal alone on release 2.0's spare cells that mends two
-reset faults, as `berkane3_eco`, and release 2.2, release 2.1's function with clock gates on the
-registers that hold most cycles, 14% lower in power, as `berkane3_lp`.
+reset faults, as `berkane3_eco`, and release 2.3 as `berkane3_lp`: release 2.2, release 2.1's
+function with clock gates on the registers that hold most cycles and 14% lower in power, with the
+frame control mended so that the abort of a frame started just after a whole frame no longer
+reaches that frame.
 
-<img src="runs/berkane3_lp_chip.png" width="360" alt="routed chip of release 2.2">
+<img src="runs/berkane3_lp_chip.png" width="360" alt="routed chip of release 2.3">
 
-*The routed chip of release 2.2, as drawn by its layout of run berkane3-lp-close-1: the D-PHY in
-the southwest corner, four rows of three SRAM strips, channel 2 at 650 um with the filter's three
-lanes. Release 2.2 keeps release 2.0's outline and floorplan and is laid out anew; release 2.1's
+*The routed chip of release 2.3, as drawn by its layout of run release-2.3: the D-PHY in the
+southwest corner, four rows of three SRAM strips, channel 2 at 650 um with the filter's three
+lanes. Release 2.3 keeps release 2.0's outline and floorplan and is laid out anew; release 2.1's
 picture is [runs/berkane3_eco_chip.png](runs/berkane3_eco_chip.png).*
 
 ## Targets
 
-Release 1.1 figures are from run release-1.1b and release 2.2 figures from run release-2.2,
-unless a cell names another run. Release 2.0's and 2.1's figures stay in their records
-([runs/release_2_0.rst](runs/release_2_0.rst), [runs/release_2_1.rst](runs/release_2_1.rst)), and
-release 2.1's power stands beside release 2.2's. The runs are recorded under [runs/](runs/), with the
+Release 1.1 figures are from run release-1.1b and release 2.3 figures from run release-2.3,
+unless a cell names another run. Release 2.0's, 2.1's and 2.2's figures stay in their records
+([runs/release_2_0.rst](runs/release_2_0.rst), [runs/release_2_1.rst](runs/release_2_1.rst),
+[runs/release_2_2.rst](runs/release_2_2.rst)), and release 2.1's power stands beside release
+2.3's. The runs are recorded under [runs/](runs/), with the
 main figures in [runs/signoff.csv](runs/signoff.csv), to which later sign-off runs are held.
 
-| target | specification | release 1.1 (2 lanes) | release 2.2 (3 lanes) |
+| target | specification | release 1.1 (2 lanes) | release 2.3 (3 lanes) |
 |---|---|---|---|
 | pixel rate | >= 7.68 Mpixel/s (2 lanes), >= 12.77 (3 lanes) | 8.85 Mpixel/s, 13 cycles a pixel | 12.78 Mpixel/s, 9 cycles a pixel |
 | lanes x (cycles a pixel - 1) | <= 24 | 2 x 12 = 24 | 3 x 8 = 24 |
 | column-sum read to the accumulators | at most 8 core cycles | 8, held by an RTL assertion in every bench run | 8, as release 1.1 |
-| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | +0.604 ns (release 2.1: +1.073 ns) |
-| hold, every mode and corner, outside the video pins | >= 0 | +0.074 ns | +0.078 ns |
-| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225 ns, hold -0.169 ns (slow) | missed: setup -0.243 ns, hold -0.185 ns (slow), within 8 ps of release 2.1's |
-| cells | about 31,000 estimated; planned 60,000 (2 lanes), 66,000 (3 lanes); at most 62,000 and 134,000 | 60,309 synthesized | 65,124 synthesized (release 2.1: 65,748), with 704 spare cells, all free |
+| core clock, slow corner, 5% derates, 3% uncertainty | setup slack >= 0 at 8.695 ns | +1.013 ns | +0.310 ns (release 2.2: +0.604 ns) |
+| hold, every mode and corner, outside the video pins | >= 0 | +0.074 ns | +0.124 ns |
+| output window at the pins | within 1.0 ns of vid_clk | missed: setup -0.225 ns, hold -0.169 ns (slow) | missed: setup -0.237 ns, hold -0.187 ns (slow), within 6 ps of release 2.2's |
+| cells | about 31,000 estimated; planned 60,000 (2 lanes), 66,000 (3 lanes); at most 62,000 and 134,000 | 60,309 synthesized | 65,059 synthesized (release 2.2: 65,124), with 704 spare cells, all free |
 | die | 3520 x 3033 um; at most 10,926,080 um2 (3 lanes) | 10,676,160 um2 | 10,926,080 um2 (3520 x 3104 um) |
-| starting utilization over the L | 52% | 52.1% (own floorplan check, release-1.0) | 51.6% (own floorplan check on its layout) |
-| ECO: cells added, removed, moved; nets rerouted | 1.1: at most 20, 0, 0; 60. 2.1: 0, 0, 0; at most 45 | 12, 0, 0; 43 | not an ECO (release 2.1: 0, 0, 0; 26) |
-| byte-clock insertion delay | <= 2.7 ns | 1.16 to 1.29 ns (own check) | 1.37 to 1.57 ns (own check) |
-| static IR drop per rail | <= 3% | VDD 1.19%, VSS 1.11% | VDD 1.37%, VSS 1.09% |
-| supply pad current | within DC EM limit | 24.6 mA worst, limit 1,040 mA (own check) | 23.1 mA worst, limit 1,120 mA (own check) |
-| power on the workload | at most 119 mW (3 lanes, release 2.2) | 108.3 mW | 113.7 mW (release 2.1: 132.4 mW) |
+| starting utilization over the L | 52% | 52.1% (own floorplan check, release-1.0) | 51.5% (own floorplan check on its layout) |
+| ECO: cells added, removed, moved; nets rerouted | 1.1: at most 20, 0, 0; 60. 2.1: 0, 0, 0; at most 45 | 12, 0, 0; 43 | not an ECO, a new layout (release 2.1: 0, 0, 0; 26) |
+| byte-clock insertion delay | <= 2.7 ns | 1.16 to 1.29 ns (own check) | 1.41 to 1.62 ns (own check) |
+| static IR drop per rail | <= 3% | VDD 1.19%, VSS 1.11% | VDD 1.35%, VSS 1.09% |
+| supply pad current | within DC EM limit | 24.6 mA worst, limit 1,040 mA (own check) | 23.3 mA worst, limit 1,120 mA (own check) |
+| power on the workload | at most 119 mW (3 lanes, releases 2.2 and 2.3) | 108.3 mW | 114.5 mW (release 2.1: 132.4 mW, release 2.2: 113.7 mW) |
 | LVS | clean | clean | clean |
 | DRC | clean | 17 density windows over the D-PHY black box | the same 17 density windows over the D-PHY black box |
 | masks changed from release 2.0 | 2.1: Metal1 to Metal5 and Via1 to Via4 only | | a new layout (release 2.1: 14 of 60 layers and datatypes, all in Metal1 to Metal5 and Via1 to Via4) |
 | signal wiring above Metal5 | none | none (own top-layer check) | none (own top-layer check) |
-| coverage | 90% lines and branches | 99.4% lines, 98.8% branches | 99.6% lines, 98.3% branches by release 1.1's twelve runs |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 26 of 30, 18 of 20 |
+| coverage | 90% lines and branches | 99.4% lines, 98.8% branches | 99.6% lines, 98.4% branches by release 1.1's twelve runs |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 27 of 30, 18 of 20 |
 
 ## Releases
+
+**Release 2.3** is release 2.2 with one change in the frame control. In releases 1.0 to 2.2 a
+frame start that comes in the four line periods after a whole frame's end, while that frame's
+last passes still run, and whose frame is aborted before any of its lines (an early frame end or
+a two-bit header error), leaves the whole frame's last four lines waiting for the next frame:
+vid_fval stays high, and the next frame overflows the input FIFO and is cut (interface
+specification, Errors; design review, finding 47). Release 2.3 holds those passes ready by a
+flag of the running frame, set when its 240th row is written, instead of by the pending start.
+The mend and its testbench run are patches of their own on the derivative's copy
+([berkane3/pending_abort.patch](berkane3/pending_abort.patch),
+[berkane3/pending_abort_test.patch](berkane3/pending_abort_test.patch)). The run
+`test=abort_after_frame` sends both causes between whole frames and checks every frame at the
+pins, in STATUS and in FRAME_COUNT. It fails without the mend, and since sign-off's bench check
+holds only release 1.1's twelve runs, the project's own `make b3lp-abort-check` runs it as well,
+where the fault that removes the mend must fail. The layout is a new run of the release's flow,
+so no ECO script belongs to it. Its netlist is proved equal to its RTL, and to release 2.1's RTL
+with the same mend, with the clock gates taken as enables, except the SRAM read registers as in
+release 2.2 (`make b3lp-equiv b3lp-equiv-2-1`). Release 2.3 is commit `7aee7b0`, tagged `v2.3`
+where the tag was kept. Its release run, release-2.3, is a clean clone of that commit with an
+empty build folder: `make signoff SIGNOFF_LEVELS=berkane3_lp SIGNOFF_OPTIONS=--record` (185
+minutes), `make b3lp-handoff` with its bad copies, `make b3lp-equiv` and `make b3lp-equiv-2-1`. It
+ends **SIGNOFF OPEN** with 26 checks passed and every failure on the pending list, the releases'
+classes only, the power goal met at 114.5 mW and the own checks passed, the abort run among them
+([runs/release_2_3.rst](runs/release_2_3.rst); the
+work before it, [runs/berkane3_lp_abort_mend.rst](runs/berkane3_lp_abort_mend.rst)).
 
 **Release 2.2** is release 2.1's function at 113.7 mW on the workload instead of 132.4 mW,
 below the goal of 119 mW. Clock gates behind the `clock_gate` wrapper stop the clock of the vst,
@@ -63,9 +91,9 @@ plan, Power recovery of release 2.2), and each measure's estimate and measured s
 closing record ([runs/berkane3_lp_closing.rst](runs/berkane3_lp_closing.rst)). The RTL change is
 a patch of its own on the derivative's copy ([berkane3/low_power.patch](berkane3/low_power.patch)),
 and the layout is a full run of the derivative's flow with a power recovery after the clock tree
-([flow/berkane3_lp.tcl](flow/berkane3_lp.tcl)). Its netlist is proved equal to its RTL, and to
+([flow/berkane3_lp.tcl](flow/berkane3_lp.tcl)). Its netlist was proved equal to its RTL, and to
 release 2.1's RTL with the gates taken as enables except the 640 SRAM read-register bits, which
-the boxed macros leave not proven (`make b3lp-equiv-2-1`, design review, finding 42).
+the boxed macros leave not proven (design review, finding 42).
 Release 2.2 is commit `d3c0852`, tagged `v2.2` where the tag was kept. Its release run,
 release-2.2, is a clean clone of that commit with an empty build folder: `make signoff
 SIGNOFF_LEVELS=berkane3_lp SIGNOFF_OPTIONS=--record` (143 minutes), `make b3lp-handoff` with its
@@ -151,7 +179,10 @@ listed in [signoff/pending](signoff/pending) with its figure and reason (Open, b
   holds ports, pins, outline, placement, the layers below Metal1 with their fill and the clock
   tree to release 2.0, and a proof that its edited netlist equals release 2.1's RTL (`make
   b3e-equiv`, which fails against release 2.0's RTL with `make b3e-equiv-bad`).
-- Release 2.2's power goal: 113.7 mW on the workload against at most 119 mW, with the power by
+- Release 2.3's mend of the abort of a frame started just after a whole frame, with its bench
+  run, the own check that runs it in the simulator and a fault that must fail that check.
+- Release 2.2's power goal: 113.7 mW on the workload against at most 119 mW (114.5 mW in release
+  2.3, run release-2.3), with the power by
   class, unit and clock domain of releases 2.1 and 2.2 side by side
   ([runs/power_release_2_1_2_2.rst](runs/power_release_2_1_2_2.rst), `make b3lp-power-table
   b3lp-power-compare`) and every clock gate's enable timed in mode func (`make
@@ -160,7 +191,8 @@ listed in [signoff/pending](signoff/pending) with its figure and reason (Open, b
 - Every sign-off check of every level passes except the classes under Open. The project's own
   checks pass on all five layouts and each fails on its bad input: scan shift through all four
   chains, the four-state reset run, the DDR order check, the byte-clock insertion delay, the
-  floorplan and pad list, the supply pads' current and the top-layer check.
+  floorplan and pad list, the supply pads' current and the top-layer check, and at level
+  `berkane3_lp` the run of the abort after a whole frame.
 - The plan's size is corrected from the design (plan, Size): the requirements' count of about
   31,000 cells is an estimate, and the design is about twice it at every lane count. Most of
   the difference lies in the tables held in flops with a read multiplexer for each tap or lane
@@ -170,14 +202,18 @@ listed in [signoff/pending](signoff/pending) with its figure and reason (Open, b
 ## Open
 
 Each item stands in [signoff/pending](signoff/pending) for every level it touches, level
-`berkane3_lp` with the figures of its closing run berkane3-lp-close-1.
+`berkane3_lp` with the figures of release 2.3's layout (runs lp23-layout-1 and release-2.3, the
+same routed DEF). Each row names only
+the items that fail, such as `output_setup/func/*` and `output_hold/func/slow_1p08V_125C` for the
+video window with 14 endpoints each, so that a new failure ends the run SIGNOFF FAIL.
 
 - **The output window of the video pins**, missed at every corner by all releases. Strong pad
   inputs, a centering delay on vid_clk and a shorter shared clock path took the slow-corner miss
   from 0.707 to 0.225 ns. Setup plus hold slack at one host-clock edge is below zero at the slow
   corner on both edges (-0.128 and -0.314 ns on release 1.0's layout, run window-floor-1.0;
   -0.142 and -0.325 ns on release 2.0's, run window-floor-b3; -0.153 and -0.334 ns on release
-  2.2's new layout, run window-floor-lp), so neither centering nor a
+  2.2's new layout, run window-floor-lp; -0.145 and -0.327 ns on release 2.3's, run
+  window-floor-2.3), so neither centering nor a
   duty-cycle correction of vid_clk can close it ([runs/output_window.rst](runs/output_window.rst)).
 - **Routing above Metal5 (`tool:`).** Sign-off's routing check counts a padded chip's bond pads
   on TopMetal2 as the 44 pad nets' wiring. The project's own top-layer check stands in (`make
@@ -199,22 +235,36 @@ Each item stands in [signoff/pending](signoff/pending) for every level it touche
 
 Not counted by sign-off, or found by reasoning:
 
-- Release 2.2's SRAM read registers are clocked only in the cycle after a read. They equal
-  release 2.1's registers, which loaded the macro's output every cycle, only because the macro
+- Releases 1.0 to 2.2 keep the fault of finding 47: the abort of a frame that starts in the
+  four line periods after a whole frame's end, before any of its lines, holds that whole frame
+  open until the next frame's lines arrive, and cuts the next frame with an input FIFO overflow.
+  Only release 2.3 is mended (interface specification, Errors).
+- Found by reading the RTL and not simulated: the receiver reads CONTROL.enable through a
+  synchronizer, while the core reads it when it takes the frame start word, so a change of
+  enable right at the end of a frame start's burst can be decided differently by the two. A
+  frame that the core alone takes gets no lines and is aborted by the next frame start, and one
+  that the receiver alone takes is ignored. The reference model differs from the RTL in two
+  places that no case reaches: it treats a burst shorter than four bytes as a short line, which
+  the RTL ignores, and it counts a corrected header of any packet in ecc_corrected, where the RTL
+  counts only frame start, frame end and RAW12 packets of virtual channel 0.
+- The SRAM read registers of releases 2.2 and 2.3 are clocked only in the cycle after a read.
+  They equal release 2.1's registers, which loaded the macro's output every cycle, only because the macro
   holds its output through writes and idle cycles (the kit's behavioural model and Liberty,
   plan, Power recovery of release 2.2). The equivalence run boxes the macros, so these 640
   register bits and their 12 read strobes are not proven against release 2.1's RTL; the bench
   runs at RTL and gate level and the fault that holds their gate closed are what holds them
   (design review, finding 42). That proof also takes a reset's release edge as settled, since
   each new gate opens while its reset is held.
-- Release 2.2's mutants draw catches 26 of 30, at the bar. Its new survivors are the read
-  strobe's enable stuck at 1, which only clocks a register that the macro's held output leaves
-  unchanged, and the receiver's abort cause, which no reader takes from the input FIFO
-  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). The testbench is release 2.1's and
-  was not changed for them.
-- Release 2.2 is a new layout. Its core setup slack at the slow corner is 0.60 ns (release 2.1:
-  1.07 ns), sign-off's clock skew figure 1.04 ns (0.81 ns), and the video pins' figures moved by
-  up to 8 ps. Its power recovery after the clock tree saved 0.04 mW. The CRC row flags, the
+- Release 2.3's mutants draw catches 27 of 30 (release 2.2: 26, at the bar). Its survivor new
+  since release 2.1 is the read strobe's enable stuck at 1, which only clocks a register that the
+  macro's held output leaves unchanged, and the receiver's abort cause, a survivor in release
+  2.2, is proved equivalent in this draw ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+  No run was added for the survivors.
+- Releases 2.2 and 2.3 are each a new layout. Release 2.3's core setup slack at the slow corner
+  is 0.31 ns (release 2.2: 0.60 ns, release 2.1: 1.07 ns), on a path from the weight table's
+  distance shift register into the table, sign-off's clock skew figure 1.04 ns (release 2.1:
+  0.81 ns), and the video pins' figures moved by up to 8 ps between releases. Release 2.2's
+  power recovery after the clock tree saved 0.04 mW. The CRC row flags, the
   frame and CRC counts and the pipeline registers of vst, ivst and the output queue stay on
   free-running clocks (plan, Power recovery of release 2.2).
 - `make b3lp-equiv-2-1-bad` passes because its proof against release 2.0's RTL ends without a
@@ -287,13 +337,14 @@ finding or a failing test, named in its commit message. The only one since is re
 change (finding 13), a patch in [eco/](eco/) that leaves [rtl/](rtl/) as release 1.0 has it.
 Release 2.0 applies the same patch and sets the lane count to three in a copy
 ([berkane3/](berkane3/)), release 2.1 adds one more patch there for findings 37 and 39, and
-release 2.2 another for the power goal of its locked limits (design review, findings 42 to 46).
+release 2.2 another for the power goal of its locked limits (design review, findings 42 to 46),
+and release 2.3 one more for the abort of a frame started just after a whole frame (finding 47).
 
 ## Use
 
     make ci             # the test command, which CI runs: model test, committed cases, sign-off's
                         # function checks of the five levels, the DDR order check, the flow to
-                        # placement of releases 1.0, 2.0 and 2.2, the floorplan check and its bad
+                        # placement of releases 1.0, 2.0 and 2.3, the floorplan check and its bad
                         # input, equivalence of the three placed netlists, sign-off's early check
     make signoff        # the five layouts from a clean build to GDS, each level's whole sign-off
                         # run, then the own checks and their bad inputs; SIGNOFF_LEVELS=berkane3_lp,
@@ -307,9 +358,10 @@ release 2.2 another for the power goal of its locked limits (design review, find
     make handoff        # release 1.1's hand-off views into build/eco/handoff/, each read back
     make b3-handoff     # release 2.0's hand-off views into build/berkane3/handoff/, each read back
     make b3e-handoff    # release 2.1's views, spare list with spares in use, and mask change list
-    make b3lp-layout    # release 2.2's synthesis and layout, into build/berkane3_lp/
-    make b3lp-handoff   # release 2.2's hand-off views and spare list (b3lp-handoff-check-bad: bad copies)
-    make b3lp-equiv b3lp-equiv-2-1   # release 2.2's netlist against its RTL and against release 2.1's
+    make b3lp-layout    # release 2.3's synthesis and layout, into build/berkane3_lp/
+    make b3lp-handoff   # release 2.3's hand-off views and spare list (b3lp-handoff-check-bad: bad copies)
+    make b3lp-equiv b3lp-equiv-2-1   # release 2.3's netlist against its RTL and against release 2.1's with the mend
+    make b3lp-abort-check   # the run of the abort after a whole frame, in the simulator
     make b3lp-power-table b3lp-power-compare   # power by class, unit and domain, and 2.1 beside 2.2
     make b3lp-gate-report   # every clock gate's enable slack and the registers behind it
     make handoff-check-bad b3-handoff-check-bad b3e-handoff-check-bad   # each read-back on a bad copy
