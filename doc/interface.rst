@@ -506,8 +506,17 @@ FRAME_COUNT. A lost frame end after 240 lines changes nothing.
 
 A frame holds exactly 240 lines. The sensor must keep its line period at least 320 x S core
 cycles (see LANES in Registers) and its frame blanking at least four line periods.
-The last line of the filtered frame has left the output about four line periods (at most 4.1)
-after the frame's last line arrives.
+The last line of the filtered frame has left the output at most
+4 x max(320 x S clk_core cycles, 641 clk_host cycles) + 650 clk_host cycles after the frame's
+last line has arrived, at any line period of at least 641 clk_host cycles. Row 236 is filtered
+while the last line arrives and rows 237 to 239 follow, each in 320 slots. Every line needs
+641 clk_host cycles at the port (640 with vid_lval high and one low), so the last rows wait for
+the port where it is the slower, and the last line leaves within 650 cycles with its crossing to
+clk_host. At a shorter line period that still holds 640 clk_host cycles the lines stay whole,
+but each can leave up to one clk_host cycle later than the one before, and the last line up to
+240 clk_host cycles later than the bound. At clk_core 115 MHz, clk_host 50 MHz, BYTE_CLK 80 MHz
+and the shortest line period, the last line has left about four line periods (at most 4.1)
+after the frame's last line.
 
 Video output
 ------------
