@@ -107,3 +107,5 @@ b3lp-equiv-2,c918489,equiv,3,,,,,,,,,"make b3lp-equiv EQUIVALENT in 27 s; b3lp-e
 ci-16,c049bd3,ci,3,,,,,,,,,"clean-clone make ci (.ci/run) with an empty HOME passed in 2140 s beside the release-2.3 run, release 2.3's function checks with test=abort_after_frame in the extra bench, its flow to placement, placed-netlist equivalence and early check included"
 release-2.3,7aee7b0,signoff,3,65059,1444527,-0.237,,-0.187,0,17,62.2,"clean clone, empty build folder: make signoff SIGNOFF_LEVELS=berkane3_lp SIGNOFF_OPTIONS=--record THREADS=8 11090 s, SIGNOFF OPEN 26 passed, every failure pending (video window four items, top_layer and 17 PHY density windows); power 114.46 mW against at most 119; faults 10 of 10; record wrote 18 figures; own checks with the abort run exit 0; b3lp-handoff and bad copies 72 s exit 0; b3lp-equiv EQUIVALENT, b3lp-equiv-2-1 passed with the read registers not proven; routed DEF MD5 02b92ed5, equal to lp23-layout-1"
 b3lp-equiv-bad-2,7aee7b0,equiv,3,,,,,,,,,"make b3lp-equiv-2-1-bad in the working checkout on release 2.3's netlist: the proof against release 2.0's RTL fails, exit 0 of the target in 282 s"
+latency-L3,8f00f34,simulation,3,,,,,,,,,"runs/frame_latency_probe.py on level berkane3_lp's testbench, release 2.3's RTL, 13 runs of one whole frame at the shortest line period: latency 4.065 line periods at 115/50/80 MHz, the first proposed bound 4 x 320 x S core + 640 host cycles exceeded up to 2.76 times where 641 host cycles are longer than a pass, 4 x max(320 x S core, 641 host) + 650 host cycles met in every run with a line period of at least 641 host cycles (at most 0.981); clk_core 57.5 MHz at BYTE_CLK 80 MHz overflows the input FIFO"
+latency-L2,8f00f34,simulation,2,,,,,,,,,"the same probe on release 1.1's RTL and testbench, 14 runs: 4.048 line periods at 115/50/80 MHz, the new bound met at most 0.981 with a line period of at least 641 host cycles and exceeded by 3.6 host cycles at 640; clk_core 55 MHz at BYTE_CLK 80 MHz overflows the input FIFO, 57.5 MHz passes"
