@@ -141,14 +141,16 @@ power_table = python3 flow/power_breakdown.py --signoff $(SIGNOFF_OUT)/$(1) --rt
 	--units $(B3_UNIT_SIZE) --dphy-mw 9.6 --run $(3) --folder-name "build/signoff/$(1)" --output-prefix $(4)
 POWER_RUN_2_1 ?= release-2.1
 POWER_RUN_2_2 ?= berkane3-lp-close-1
+POWER_RUN_2_3 ?= release-2.3
 
 .PHONY: b3e-power-table b3lp-power-table b3lp-power-table-bad
 
 b3e-power-table: $(B3E_DESIGN)
 	$(call power_table,berkane3_eco,$(B3E_SRC),$(POWER_RUN_2_1),runs/power_release_2_1)
 
+# The level's layout is release 2.3's. Release 2.2's tables stay as its run wrote them.
 b3lp-power-table: $(B3LP_DESIGN)
-	$(call power_table,berkane3_lp,$(B3LP_SRC),$(POWER_RUN_2_2),runs/power_release_2_2)
+	$(call power_table,berkane3_lp,$(B3LP_SRC),$(POWER_RUN_2_3),runs/power_release_2_3)
 
 # The table must fail on a power report with an instance outside every unit and on a report that
 # lacks the clock class.
@@ -190,11 +192,14 @@ b3lp-gate-report-bad:
 	if grep '^FAIL' $(B3LP_GATE_BAD)/gate_report.txt | grep -v 'u_core.u_vst.u_table_gate '; then \
 		echo "gate report failed on more than the untimed enable"; exit 1; fi
 
-# Release 2.1's and 2.2's tables side by side, which must fail when a unit is missing from one.
+# Release 2.1's and 2.2's tables side by side, and 2.2's and 2.3's, which must fail when a unit is
+# missing from one.
 .PHONY: b3lp-power-compare b3lp-power-compare-bad
 b3lp-power-compare:
 	python3 flow/power_compare.py --before runs/power_release_2_1 --after runs/power_release_2_2 \
 		--before-run $(POWER_RUN_2_1) --after-run $(POWER_RUN_2_2) --output runs/power_release_2_1_2_2.rst
+	python3 flow/power_compare.py --before runs/power_release_2_2 --after runs/power_release_2_3 \
+		--before-run $(POWER_RUN_2_2) --after-run $(POWER_RUN_2_3) --output runs/power_release_2_2_2_3.rst
 
 b3lp-power-compare-bad:
 	mkdir -p $(B3LP_POWER_BAD)

@@ -105,5 +105,7 @@ Not run
   (record "Pending rows of the video window").
 * ``make b3lp-equiv-2-1-bad`` was still running in the clone when this record was written; it
   passed in the working checkout on the same netlist (282 s, exit 0).
-* ``make b3lp-power-table`` and the power comparison were not renewed for release 2.3; the
-  tables of runs/power_release_2_2.rst hold release 2.2's layout.
+* ``make b3lp-power-table`` and the power comparison were not run in the clone. They were run
+  afterwards in the working checkout on this run's sign-off folder and wrote
+  runs/power_release_2_3.rst and runs/power_release_2_2_2_3.rst: 0.80 mW more than release 2.2,
+  0.60 mW of it in the clk_core domain, 0.32 mW in the clock tree.

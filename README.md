@@ -184,7 +184,8 @@ listed in [signoff/pending](signoff/pending) with its figure and reason (Open, b
 - Release 2.2's power goal: 113.7 mW on the workload against at most 119 mW (114.5 mW in release
   2.3, run release-2.3), with the power by
   class, unit and clock domain of releases 2.1 and 2.2 side by side
-  ([runs/power_release_2_1_2_2.rst](runs/power_release_2_1_2_2.rst), `make b3lp-power-table
+  ([runs/power_release_2_1_2_2.rst](runs/power_release_2_1_2_2.rst)) and of releases 2.2 and 2.3
+  ([runs/power_release_2_2_2_3.rst](runs/power_release_2_2_2_3.rst), `make b3lp-power-table
   b3lp-power-compare`) and every clock gate's enable timed in mode func (`make
   b3lp-gate-report`). Its hand-off views are release 2.0's set with every spare free (`make
   b3lp-handoff`).
@@ -367,7 +368,7 @@ and release 2.3 one more for the abort of a frame started just after a whole fra
     make b3lp-handoff   # release 2.3's hand-off views and spare list (b3lp-handoff-check-bad: bad copies)
     make b3lp-equiv b3lp-equiv-2-1   # release 2.3's netlist against its RTL and against release 2.1's with the mend
     make b3lp-abort-check   # the run of the abort after a whole frame, in the simulator
-    make b3lp-power-table b3lp-power-compare   # power by class, unit and domain, and 2.1 beside 2.2
+    make b3lp-power-table b3lp-power-compare   # release 2.3's power by class, unit and domain, and each release beside the one before
     make b3lp-gate-report   # every clock gate's enable slack and the registers behind it
     make handoff-check-bad b3-handoff-check-bad b3e-handoff-check-bad   # each read-back on a bad copy
     make checks b3-checks b3e-checks   # the own checks on a layout (checks-bad, b3-checks-bad: bad inputs)
