@@ -554,8 +554,13 @@ sensor's line period.
 
 The core refills the output FIFO at one pixel per 4 core cycles or faster, and the port takes a
 pixel in two clk_host cycles. clk_core must therefore be at least twice clk_host, or lines do
-not stay whole at the pins. clk_host must also be fast enough for the 640 cycles of a line to fit
-in the sensor's line period. BYTE_CLK runs at up to 80 MHz.
+not stay whole at the pins. clk_host must also be fast enough for the 640 cycles of a line to
+fit in the sensor's line period. BYTE_CLK runs at up to 80 MHz. clk_core must also be at least
+0.75 times BYTE_CLK with three candidate lanes and 0.73 times with two (60 MHz and 58.4 MHz at
+BYTE_CLK 80 MHz), or the 8-word input FIFO overflows during a frame's first line
+(STATUS.overflow) and every frame is aborted. A burst brings one pixel every three BYTE_CLK
+cycles, and the core takes at most (S - 1) / 2 pixels from the input FIFO in S cycles (see LANES
+in Registers): 4 in 9 with three lanes and 6 in 13 with two.
 
 clk_core must run while a frame leaves the output. If it stops while a line is at the pins, the
 port sends zero taps for each pixel that has not reached the output FIFO in time and still ends

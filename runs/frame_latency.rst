@@ -19,7 +19,9 @@ core cycles), the burst with its gaps and the port (641 clk_host cycles, or 640 
 ``+port_cycles=640``) allow, compares every pixel as any run does, and prints the time from the
 end of the last line's burst at the D-PHY model's byte interface to the fall of vid_fval at the
 pin. The probe is a record of this question, not a check of the chip, and stands in no make
-target.
+target. The runs below were made before the probe waited 64 core cycles between the enable and
+the frame start; that wait was added for the runs of the lowest clk_core against BYTE_CLK and
+moves the latency by less than 30 ns where it was repeated.
 
 The copies were made from level ``berkane3_lp``'s patched testbench and RTL (release 2.3, LANES 3)
 and from release 1.1's RTL and testbench (the RTL with the SPI held-access patch, LANES 2), and
@@ -113,9 +115,9 @@ STATUS 0xA0 is overflow and frame_abort. At BYTE_CLK 80 MHz the first line overf
 FIFO at clk_core 57.5 MHz (LANES 3) and 55 MHz (LANES 2), and every frame is aborted, while 60
 and 57.5 MHz pass. The core writes a pixel from the 8-word input FIFO at most every other cycle,
 and not where the write would meet the slot's window read or queue write, while a burst at
-80 MHz brings a pixel every 37.5 ns. The interface specification sets no lower limit on
-clk_core against BYTE_CLK. This is listed in the README's known weaknesses and was not changed
-in the specification with the latency.
+80 MHz brings a pixel every 37.5 ns. The interface specification set no lower limit on
+clk_core against BYTE_CLK then. It now states one (Video output), checked by the runs of the
+record "Lowest clk_core against BYTE_CLK".
 
 Not run
 -------

@@ -57,6 +57,9 @@ RUN = """  // FRAME LATENCY
     write_case_registers();
     enable_link(1'b1);
     clear_faults();
+    // The frame start follows the enable by 64 core cycles, so that the enable has reached the
+    // receiver also where clk_core is slow against the byte clock's burst start.
+    next_frame_cycle = core_cycle + 64;
 
     id = expect_frame(0, HEIGHT, HEIGHT);
     last_line = dphy_feed::bursts_presented + HEIGHT + 1;

@@ -110,3 +110,5 @@ b3lp-equiv-bad-2,7aee7b0,equiv,3,,,,,,,,,"make b3lp-equiv-2-1-bad in the working
 latency-L3,8f00f34,simulation,3,,,,,,,,,"runs/frame_latency_probe.py on level berkane3_lp's testbench, release 2.3's RTL, 13 runs of one whole frame at the shortest line period: latency 4.065 line periods at 115/50/80 MHz, the first proposed bound 4 x 320 x S core + 640 host cycles exceeded up to 2.76 times where 641 host cycles are longer than a pass, 4 x max(320 x S core, 641 host) + 650 host cycles met in every run with a line period of at least 641 host cycles (at most 0.981); clk_core 57.5 MHz at BYTE_CLK 80 MHz overflows the input FIFO"
 latency-L2,8f00f34,simulation,2,,,,,,,,,"the same probe on release 1.1's RTL and testbench, 14 runs: 4.048 line periods at 115/50/80 MHz, the new bound met at most 0.981 with a line period of at least 641 host cycles and exceeded by 3.6 host cycles at 640; clk_core 55 MHz at BYTE_CLK 80 MHz overflows the input FIFO, 57.5 MHz passes"
 power-2.3,d6b9b2c,power,3,,,,,,,,,"make b3lp-power-table b3lp-power-compare on run release-2.3's sign-off folder, working checkout, 16 s: 114.465 mW by class, unit and domain; 0.80 mW above release 2.2 (run berkane3-lp-close-1), 0.60 mW in clk_core, 0.32 mW in the clock tree; the bad inputs of both still fail"
+clk-limit-L3,1ccd2b3,simulation,3,,,,,,,,,"runs/frame_latency_probe.py (frame start 64 core cycles after the enable) on level berkane3_lp's testbench, release 2.3's RTL, 7 runs of one whole frame with clk_host at half clk_core: whole at clk_core 0.75 x BYTE_CLK at 80, 60 and 40 MHz; overflow and abort (STATUS 0xA0) at 0.738, 0.733, 0.725 and 0.625"
+clk-limit-L2,1ccd2b3,simulation,2,,,,,,,,,"the same probe on release 1.1's RTL and testbench, 7 runs: whole at 0.75 and 0.73 x BYTE_CLK at 40 MHz and at 0.73 and 0.713 at 80 MHz; overflow and abort (STATUS 0xA0) at 0.70 (80 and 40 MHz) and 0.625"

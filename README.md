@@ -248,11 +248,6 @@ Not counted by sign-off, or found by reasoning:
   places that no case reaches: it treats a burst shorter than four bytes as a short line, which
   the RTL ignores, and it counts a corrected header of any packet in ecc_corrected, where the RTL
   counts only frame start, frame end and RAW12 packets of virtual channel 0.
-- Found by a simulation probe and not stated in the interface specification: clk_core must keep
-  up with the D-PHY's bursts, because the core writes a pixel from the 8-word input FIFO at most
-  every other cycle. At BYTE_CLK 80 MHz the first line of a frame overflows the input FIFO, and
-  every frame is aborted, at clk_core 57.5 MHz on the three-lane chip and 55 MHz on the two-lane
-  chip, while 60 and 57.5 MHz pass ([runs/frame_latency.rst](runs/frame_latency.rst)).
 - The SRAM read registers of releases 2.2 and 2.3 are clocked only in the cycle after a read.
   They equal release 2.1's registers, which loaded the macro's output every cycle, only because the macro
   holds its output through writes and idle cycles (the kit's behavioural model and Liberty,
