@@ -769,6 +769,10 @@ Signals use Metal1 to Metal5. The grid uses Metal5, TopMetal1 and TopMetal2.
   the macro. Two VDD/VSS pairs in the keep-out bands (TopMetal2 along the PHY's north side,
   TopMetal1 along its east side) close the ring round the inner corner of the L. The west side
   keeps its full length and its pads.
+* The ring meets the pads' supply pins on the pins' own layers. No TopVia2 of the grid lies
+  where a pad cell's TopMetal1 and TopMetal2 pins of one net overlap: the cell joins them with
+  TopVia2 cuts of its own, and a second array off their pitch breaks the kit's TopVia2 width and
+  space rules (TV2.a, TV2.b).
 * TopMetal1 vertical and TopMetal2 horizontal straps cover the L.
 * Metal5 straps cross each SRAM row's Metal4 supply pins (VDD!, VDDARRAY!, VSS!).
 * Metal1 follows the standard-cell rows.

@@ -77,6 +77,8 @@ route_in_detail eco
 filler_placement $filler_cells
 global_connect
 check_placement
+source [file dirname [info script]]/pad_vias.tcl
+remove_pad_topvia2
 
 write_stage eco
 

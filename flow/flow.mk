@@ -60,7 +60,7 @@ $(FLOW_DIR)/cts.odb: flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC) $(DPHY_FAST_LIB)
 $(FLOW_DIR)/route.odb: flow/route.tcl $(FLOW_DIR)/cts.odb
 	$(call stage,route)
 
-$(FLOW_DIR)/eco.odb: flow/eco.tcl $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.odb: flow/eco.tcl flow/pad_vias.tcl $(FLOW_DIR)/route.odb
 	$(call stage,eco)
 
 # CHIP GDS

@@ -163,7 +163,9 @@ if {$stubs == 0} {
 
 # VIAS OF THE DRAWN SHAPES
 # A second pass over the wires as they now stand puts the TopVia2 arrays where the ring, the
-# bands and the stubs cross.
+# bands and the stubs cross. It also puts arrays where a pad cell's own TopMetal1 and TopMetal2
+# pins overlap, which break the kit's TopVia2 rules; the last stage takes those out of the routed
+# database (flow/pad_vias.tcl).
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name drawn -existing
