@@ -84,10 +84,15 @@ function-berkane3: $(B3_DESIGN)
 # OWN CHECKS ON THE DERIVATIVE'S LAYOUT
 # The release's checks on the derivative's database, its sign-off run's current map and the
 # derivative's RTL and testbench, with the floorplan check held to the derivative's outline.
-B3_CHECKS = floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check
+B3_CHECKS = floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check pad-ring-drc
 b3_check_make = $(b3_make) -o $(B3_FLOW_DIR)/eco.odb -o $(B3_FLOW_DIR)/place.odb CHECK_DIR=$(B3_CHECK_DIR) \
 	LAYOUT_DB=$(B3_FLOW_DIR)/eco.odb CLOCK_DB=$(B3_FLOW_DIR)/eco.odb IR_DIR=$(SIGNOFF_OUT)/berkane3/ir \
 	CHECK_RTL="$$(ls $(B3_SRC)/rtl/*.v | sort | tr "\n" " ")" CHECK_BENCH=$(B3_SRC)/tb/berkane_tb.sv
+
+# The pad ring DRC alone on the level's GDS (checks/checks.mk).
+.PHONY: b3-pad-ring-drc
+b3-pad-ring-drc:
+	$(b3_check_make) pad-ring-drc
 
 b3-checks: $(B3_DESIGN)
 	$(b3_check_make) -k $(B3_CHECKS)

@@ -95,11 +95,16 @@ function-berkane3-eco: $(B3E_DESIGN)
 # The derivative's checks on the edited database, its sign-off run's current map and the patched
 # RTL and testbench. The floorplan check is left out, because the sign-off's frozen check holds
 # pads, pins, outline and every placed cell to release 2.0.
-B3E_CHECKS = scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check
+B3E_CHECKS = scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check pad-ring-drc
 b3e_check_make = $(b3e_make) -o $(B3E_FLOW_DIR)/place.odb CHECK_DIR=$(B3E_CHECK_DIR) \
 	LAYOUT_DB=$(B3E_FLOW_DIR)/eco.odb CLOCK_DB=$(B3E_FLOW_DIR)/eco.odb IR_DIR=$(SIGNOFF_OUT)/berkane3_eco/ir \
 	CHECK_DEF=$(B3E_FLOW_DIR)/eco.def CHECK_RTL="$$(ls $(B3E_SRC)/rtl/*.v | sort | tr "\n" " ")" \
 	CHECK_BENCH=$(B3E_SRC)/tb/berkane_tb.sv
+
+# The pad ring DRC alone on the level's GDS (checks/checks.mk).
+.PHONY: b3e-pad-ring-drc
+b3e-pad-ring-drc:
+	$(b3e_check_make) pad-ring-drc
 
 b3e-checks: $(B3E_DESIGN) $(B3E_FLOW_DIR)/eco.odb
 	$(b3e_check_make) -k $(B3E_CHECKS)

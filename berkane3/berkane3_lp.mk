@@ -76,10 +76,15 @@ function-berkane3-lp: $(B3LP_DESIGN)
 	$(SIGNOFF_B3LP) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_berkane3_lp
 
 # OWN CHECKS ON THE LAYOUT
-B3LP_CHECKS = floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check
+B3LP_CHECKS = floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check pad-ring-drc
 b3lp_check_make = $(b3lp_make) -o $(B3LP_FLOW_DIR)/eco.odb -o $(B3LP_FLOW_DIR)/place.odb CHECK_DIR=$(B3LP_CHECK_DIR) \
 	LAYOUT_DB=$(B3LP_FLOW_DIR)/eco.odb CLOCK_DB=$(B3LP_FLOW_DIR)/eco.odb IR_DIR=$(SIGNOFF_OUT)/berkane3_lp/ir \
 	CHECK_RTL="$$(ls $(B3LP_SRC)/rtl/*.v | sort | tr "\n" " ")" CHECK_BENCH=$(B3LP_SRC)/tb/berkane_tb.sv
+
+# The pad ring DRC alone on the level's GDS (checks/checks.mk).
+.PHONY: b3lp-pad-ring-drc
+b3lp-pad-ring-drc:
+	$(b3lp_check_make) pad-ring-drc
 
 b3lp-checks: $(B3LP_DESIGN)
 	$(b3lp_check_make) -k $(B3LP_CHECKS)

@@ -11,13 +11,14 @@ CLOCK_DB ?= $(lastword $(wildcard $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.odb $(FL
 IR_DIR ?= $(SIGNOFF_OUT)/berkane/ir
 
 .PHONY: checks checks-bad scan-check scan-check-bad reset-check reset-check-bad byte-clock-check byte-clock-check-bad \
-	pad-em-check pad-em-check-bad ddr-order-check top-layer-check top-layer-check-bad
+	pad-em-check pad-em-check-bad ddr-order-check top-layer-check top-layer-check-bad pad-ring-drc pad-ring-drc-bad
 
-checks: floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check
+checks: floorplan-check scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check \
+	pad-ring-drc
 
 # Each check on a bad input, which it must fail.
 checks-bad: floorplan-check-bad scan-check-bad reset-check-bad byte-clock-check-bad pad-em-check-bad \
-	top-layer-check-bad
+	top-layer-check-bad pad-ring-drc-bad
 
 # SCAN SHIFT
 write_netlist = mkdir -p $(CHECK_DIR) && CHECK_DB=$(LAYOUT_DB) CHECK_NETLIST=$(1) $(PNR) -exit checks/write_netlist.tcl \
@@ -179,3 +180,32 @@ top-layer-check-bad:
 		grep -q -F "net $$net: statement at line" $(CHECK_DIR)/top_layer_unknown.log && \
 		grep -q -F "unknown via Via9_XX" $(CHECK_DIR)/top_layer_unknown.log
 	rm -f $(foreach bad,wire via port unknown,$(CHECK_DIR)/top_layer_$(bad).def)
+
+# PAD RING DRC
+# The kit's two DRC decks, the main and the extra rules, on the band from the die edge to the core
+# (seal ring, bond pads, pad cells, supply ring and its joints to the pads), window by window, and
+# the kit's top-via, top-metal and seal ring rules on the whole die (checks/pad_ring_drc.py). It
+# reads the level's GDS as it stands.
+PAD_DRC_GDS ?= $(FLOW_DIR)/berkane_chip.gds
+PAD_DRC_JOBS ?= 4
+PAD_DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
+pad_ring_drc = mkdir -p $(2) && $(PAD_DRC_PYTHON) checks/pad_ring_drc.py --gds $(1) --out $(2) --jobs $(PAD_DRC_JOBS) $(3) \
+	> $(2).log 2>&1
+pad_ring_result = grep -E '^(pass|FAIL|note|markers|pad ring DRC)' $(1) || tail -20 $(1)
+
+pad-ring-drc:
+	$(call pad_ring_drc,$(PAD_DRC_GDS),$(CHECK_DIR)/pad_ring_drc); status=$$?; \
+		$(call pad_ring_result,$(CHECK_DIR)/pad_ring_drc.log); \
+		[ $$status -eq 0 ] && grep -q '^pad ring DRC: passed$$' $(CHECK_DIR)/pad_ring_drc.log
+
+# A copy of the GDS with one more TopVia2 cut, 0.5 um beside a cut of the first sg13g2_IOPadVdd
+# cell: the window that holds it must fail on TV2.a or TV2.b.
+pad-ring-drc-bad:
+	mkdir -p $(CHECK_DIR)
+	$(PAD_DRC_PYTHON) checks/pad_ring_bad.py $(PAD_DRC_GDS) $(CHECK_DIR)/pad_ring_bad.gds > $(CHECK_DIR)/pad_ring_bad_gds.log
+	at=$$(sed -n 's/^added at //p' $(CHECK_DIR)/pad_ring_bad_gds.log); echo "extra TopVia2 cut at $$at um"; \
+		if $(call pad_ring_drc,$(CHECK_DIR)/pad_ring_bad.gds,$(CHECK_DIR)/pad_ring_drc_bad,--at $$at); then \
+		echo "pad ring DRC passed a GDS with an overlapping TopVia2 cut"; exit 1; fi; \
+		$(call pad_ring_result,$(CHECK_DIR)/pad_ring_drc_bad.log); \
+		grep -q -E '^FAIL .*TV2\.(a|b) ' $(CHECK_DIR)/pad_ring_drc_bad.log
+	rm -f $(CHECK_DIR)/pad_ring_bad.gds

@@ -66,11 +66,16 @@ function-eco: $(ECO_DESIGN)
 # the patched RTL and testbench. Their bad inputs are run on the release's layout. The floorplan
 # check is left out, because the sign-off's frozen check holds pads, pins, outline and every
 # placed cell to the release's layout.
-ECO_CHECKS = scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check
+ECO_CHECKS = scan-check reset-check ddr-order-check byte-clock-check pad-em-check top-layer-check pad-ring-drc
 eco_make = $(MAKE) -o $(ECO_FLOW_DIR)/eco.odb -o $(ECO_FLOW_DIR)/place.odb FLOW_DIR=$(ECO_FLOW_DIR) \
 	CHECK_DIR=$(ECO_CHECK_DIR) LAYOUT_DB=$(ECO_FLOW_DIR)/eco.odb CLOCK_DB=$(ECO_FLOW_DIR)/eco.odb \
 	IR_DIR=$(SIGNOFF_OUT)/berkane_eco/ir CHECK_DEF=$(ECO_FLOW_DIR)/eco.def \
 	CHECK_RTL="$$(ls $(ECO_SRC)/rtl/*.v | sort | tr "\n" " ")" CHECK_BENCH=$(ECO_SRC)/tb/berkane_tb.sv
+
+# The pad ring DRC alone on the level's GDS (checks/checks.mk).
+.PHONY: eco-pad-ring-drc
+eco-pad-ring-drc:
+	$(eco_make) pad-ring-drc
 
 eco-checks: $(ECO_DESIGN) $(ECO_FLOW_DIR)/eco.odb
 	$(eco_make) -k $(ECO_CHECKS)
