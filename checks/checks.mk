@@ -187,7 +187,7 @@ top-layer-check-bad:
 # the kit's top-via, top-metal and seal ring rules on the whole die (checks/pad_ring_drc.py). It
 # reads the level's GDS as it stands.
 PAD_DRC_GDS ?= $(FLOW_DIR)/berkane_chip.gds
-PAD_DRC_JOBS ?= 4
+PAD_DRC_JOBS ?= 8
 PAD_DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
 pad_ring_drc = mkdir -p $(2) && $(PAD_DRC_PYTHON) checks/pad_ring_drc.py --gds $(1) --out $(2) --jobs $(PAD_DRC_JOBS) $(3) \
 	> $(2).log 2>&1

@@ -137,11 +137,16 @@ I/O IOVDD/IOVSS                3.3 V             4 IOVDD (2, 1, 1, 0), 4 IOVSS (
 D-PHY analog, dphy_vdda/vssa   1.2 V             2 pairs, south pads 8 to 11
 =============================  ================  ===========================================
 
-The pad cells join through fillers and corner cells, so VDD, VSS, IOVDD and IOVSS each run
-around the whole pad ring and all pads of a supply feed it together. The VDD and VSS pads also
-feed the core ring inside the pads, which supplies the D-PHY's digital side (8 mA). The
-D-PHY's analog supply is its own. It reaches only the macro's VDDA and VSSA pins and must come
-from a separate 1.2 V supply on the board.
+The pad cells join through fillers and corner cells, so VDD, VSS, IOVDD and IOVSS each run around
+the whole pad ring and all pads of a supply feed it together. The VDD and VSS pads also feed the
+core ring inside the pads, which supplies the D-PHY's digital side (8 mA). The ring meets the
+supply pads' pins on the pins' own layers; where a pad cell's TopMetal1 and TopMetal2 pins of one
+net overlap, the cell's own TopVia2 cuts join them and the chip has no TopVia2 of the grid. The
+chip GDS of the releases as tagged (1.0 to 2.3) has 24 grid TopVia2 arrays there, which break the
+kit's rules TV2.a and TV2.b; the GDS built from the current flow has none, and its routed DEF
+equals the release's but for those 24 via placements. The D-PHY's analog supply is its own. It
+reaches only the macro's VDDA and VSSA pins and must come from a separate 1.2 V supply on the
+board.
 
 Clocks and resets at the pins
 -----------------------------

@@ -112,3 +112,5 @@ latency-L2,8f00f34,simulation,2,,,,,,,,,"the same probe on release 1.1's RTL and
 power-2.3,d6b9b2c,power,3,,,,,,,,,"make b3lp-power-table b3lp-power-compare on run release-2.3's sign-off folder, working checkout, 16 s: 114.465 mW by class, unit and domain; 0.80 mW above release 2.2 (run berkane3-lp-close-1), 0.60 mW in clk_core, 0.32 mW in the clock tree; the bad inputs of both still fail"
 clk-limit-L3,1ccd2b3,simulation,3,,,,,,,,,"runs/frame_latency_probe.py (frame start 64 core cycles after the enable) on level berkane3_lp's testbench, release 2.3's RTL, 7 runs of one whole frame with clk_host at half clk_core: whole at clk_core 0.75 x BYTE_CLK at 80, 60 and 40 MHz; overflow and abort (STATUS 0xA0) at 0.738, 0.733, 0.725 and 0.625"
 clk-limit-L2,1ccd2b3,simulation,2,,,,,,,,,"the same probe on release 1.1's RTL and testbench, 7 runs: whole at 0.75 and 0.73 x BYTE_CLK at 40 MHz and at 0.73 and 0.713 at 80 MHz; overflow and abort (STATUS 0xA0) at 0.70 (80 and 40 MHz) and 0.625"
+tv2-before,c45dbee,drc,3,,,,,,,5084,,"the five levels' routed DEFs rebuilt from c45dbee, MD5 as in their release runs; the kit's main deck, TopVia2 table alone, on the GDS of releases 1.0, 2.1 and 2.3: 3,456 TV2.a and 1,628 TV2.b markers on each (drc: release 2.3's); the pad ring DRC fails the window at (141.5, 387.34) with 432 TV2.a and 1,096 TV2.b"
+tv2-after,e509fb1,drc,,,,,,,,0,,"every level laid out with the flow's TopVia2 mend: routed DEFs equal the releases' outside SPECIALNETS, 24 supply via arrays fewer; the pad ring DRC passes on berkane3_lp (64 min), berkane3_eco (65 min) and berkane_eco (83 min); berkane and berkane3 have their ECO level's band (XOR 0 polygons) and pass the whole-die top-via and seal ring tables"

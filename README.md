@@ -47,7 +47,7 @@ main figures in [runs/signoff.csv](runs/signoff.csv), to which later sign-off ru
 | supply pad current | within DC EM limit | 24.6 mA worst, limit 1,040 mA (own check) | 23.3 mA worst, limit 1,120 mA (own check) |
 | power on the workload | at most 119 mW (3 lanes, releases 2.2 and 2.3) | 108.3 mW | 114.5 mW (release 2.1: 132.4 mW, release 2.2: 113.7 mW) |
 | LVS | clean | clean | clean |
-| DRC | clean | 17 density windows over the D-PHY black box | the same 17 density windows over the D-PHY black box |
+| DRC | clean | 17 density windows over the D-PHY black box; the pad ring clean under the kit's main and extra rules (own pad ring DRC) | the same 17 density windows over the D-PHY black box; the pad ring clean (own pad ring DRC) |
 | masks changed from release 2.0 | 2.1: Metal1 to Metal5 and Via1 to Via4 only | | a new layout (release 2.1: 14 of 60 layers and datatypes, all in Metal1 to Metal5 and Via1 to Via4) |
 | signal wiring above Metal5 | none | none (own top-layer check) | none (own top-layer check) |
 | coverage | 90% lines and branches | 99.4% lines, 98.8% branches | 99.6% lines, 98.4% branches by release 1.1's twelve runs |
@@ -152,6 +152,16 @@ failure on the pending list ([runs/release_1_1.rst](runs/release_1_1.rst)).
 clean clone of `f2b2e6a` (to which `9431016` adds documents only), ends **SIGNOFF OPEN**
 ([runs/release_1_0.rst](runs/release_1_0.rst)). Its level was last run whole in release-1.1b.
 
+**The supply pads' TopVia2.** The GDS of every release as tagged (1.0 to 2.3) breaks the kit's
+TopVia2 rules TV2.a and TV2.b in its eight VDD and eight VSS pad cells: the supply grid put 24
+TopVia2 arrays over the pads' own cuts (3,456 TV2.a and 1,628 TV2.b markers of the kit's main
+deck on each GDS). The layout flow now takes them out in its last stage
+([flow/pad_vias.tcl](flow/pad_vias.tcl)), and each level's routed DEF built from this commit
+equals its release's outside the supply wiring, less those 24 via placements. The project's own
+pad ring DRC holds the band from the die edge to the core to both of the kit's decks, the main
+and the extra rules, and the top vias of the whole die to the main deck
+([runs/pad_ring_topvia2.rst](runs/pad_ring_topvia2.rst)).
+
 **Not signed off.** No release is signed off: each level's run ends with failures, every one
 listed in [signoff/pending](signoff/pending) with its figure and reason (Open, below).
 
@@ -193,7 +203,10 @@ listed in [signoff/pending](signoff/pending) with its figure and reason (Open, b
   checks pass on all five layouts and each fails on its bad input: scan shift through all four
   chains, the four-state reset run, the DDR order check, the byte-clock insertion delay, the
   floorplan and pad list, the supply pads' current and the top-layer check, and at level
-  `berkane3_lp` the run of the abort after a whole frame.
+  `berkane3_lp` the run of the abort after a whole frame. The pad ring DRC passes on the
+  mended layouts of releases 1.1, 2.1 and 2.3 and fails on its bad input; releases 1.0 and
+  2.0 have their ECO's band, polygon for polygon, and pass its whole-die run
+  ([runs/pad_ring_topvia2.rst](runs/pad_ring_topvia2.rst)).
 - The plan's size is corrected from the design (plan, Size): the requirements' count of about
   31,000 cells is an estimate, and the design is about twice it at every lane count. Most of
   the difference lies in the tables held in flops with a read multiplexer for each tap or lane
@@ -321,6 +334,13 @@ Not counted by sign-off, or found by reasoning:
   finding 13).
 - Release 1.1's four new SPI registers are on no scan chain, so a scan test sees them as unknown
   (finding 21). In release 2.0 they are on the chains.
+- Sign-off's drc reported no TopVia2 rule in the release runs, whose GDS break TV2.a and TV2.b
+  in the supply pad cells (above), so the kit's rules in the pad ring rest on the project's own
+  pad ring DRC (`make pad-ring-drc` at each level). It runs both of the kit's decks on windows
+  of the band 360 um deep from the die edge, and the kit's top-via, top-metal and seal ring
+  tables on the whole die; no own check runs the extra rules on the core. Markers that the
+  kit's pad cells give on their own (7,760 under both decks, one of each of the 15 cells) are
+  not counted where they recur in the chip.
 - Sign-off's own copy of the GDS for its well checks keeps the SRAM array's NWell columns of rows
   2 and 3 without their taps, so the kit's deck reports 1,548 NW.b1 markers there; the chip GDS
   is clean under the same deck ([runs/nwell_markers.rst](runs/nwell_markers.rst)).
@@ -367,6 +387,7 @@ and release 2.3 one more for the abort of a frame started just after a whole fra
     make b3lp-gate-report   # every clock gate's enable slack and the registers behind it
     make handoff-check-bad b3-handoff-check-bad b3e-handoff-check-bad   # each read-back on a bad copy
     make checks b3-checks b3e-checks   # the own checks on a layout (checks-bad, b3-checks-bad: bad inputs)
+    make pad-ring-drc   # the kit's main and extra DRC rules on the pad ring, window by window (eco-, b3-, b3e-, b3lp-pad-ring-drc: the other levels)
     make window-report b3-window-report   # the video output window per corner and host-clock edge
     make b3-unit-size   # release 2.0's synthesis with the hierarchy kept, cells and flops by unit
 
