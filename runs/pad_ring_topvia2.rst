@@ -169,7 +169,9 @@ gatesim, rtl and mutants passed (25 in all, with lvs, power and ir). The open it
 pending rows of release 2.3 (the video output window and ``top_layer``, ``tool:``), with release
 2.3's figures: the slow-corner setup and hold misses of the video pins are release-2.3's 0.237 and
 0.187 ns. LVS passed on the GDS without the 24 arrays, so the ring still meets every supply pad.
-Its drc, the longest check (8,882 s in run release-2.3), had not ended then.
+Its drc, the longest check (8,882 s in run release-2.3), had not ended at 08:08 UTC, 3 h 43 min
+after the start, and the run was stopped with the session: the mended GDS has no sign-off drc
+verdict, and runs/signoff.csv keeps run release-2.3's figures.
 
 Not run
 ~~~~~~~

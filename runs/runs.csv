@@ -114,3 +114,4 @@ clk-limit-L3,1ccd2b3,simulation,3,,,,,,,,,"runs/frame_latency_probe.py (frame st
 clk-limit-L2,1ccd2b3,simulation,2,,,,,,,,,"the same probe on release 1.1's RTL and testbench, 7 runs: whole at 0.75 and 0.73 x BYTE_CLK at 40 MHz and at 0.73 and 0.713 at 80 MHz; overflow and abort (STATUS 0xA0) at 0.70 (80 and 40 MHz) and 0.625"
 tv2-before,c45dbee,drc,3,,,,,,,5084,,"the five levels' routed DEFs rebuilt from c45dbee, MD5 as in their release runs; the kit's main deck, TopVia2 table alone, on the GDS of releases 1.0, 2.1 and 2.3: 3,456 TV2.a and 1,628 TV2.b markers on each (drc: release 2.3's); the pad ring DRC fails the window at (141.5, 387.34) with 432 TV2.a and 1,096 TV2.b"
 tv2-after,e509fb1,drc,,,,,,,,0,,"every level laid out with the flow's TopVia2 mend: routed DEFs equal the releases' outside SPECIALNETS, 24 supply via arrays fewer; the pad ring DRC passes on berkane3_lp (64 min), berkane3_eco (65 min) and berkane_eco (83 min); berkane and berkane3 have their ECO level's band (XOR 0 polygons) and pass the whole-die top-via and seal ring tables"
+tv2-signoff-2.3,6f5f944,signoff,3,,,-0.237,,-0.187,,,,"make signoff SIGNOFF_LEVELS=berkane3_lp on the mended layout of run tv2-after, beside the pad ring DRC runs: 25 checks passed, lvs (28 of 28) among them, slack and routing open on their pending rows with release 2.3's figures (setup and hold: the video window at the slow corner); drc not ended after 3 h 43 min, stopped with the session, no verdict"
