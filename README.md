@@ -160,7 +160,10 @@ deck on each GDS). The layout flow now takes them out in its last stage
 equals its release's outside the supply wiring, less those 24 via placements. The project's own
 pad ring DRC holds the band from the die edge to the core to both of the kit's decks, the main
 and the extra rules, and the top vias of the whole die to the main deck
-([runs/pad_ring_topvia2.rst](runs/pad_ring_topvia2.rst)).
+([runs/pad_ring_topvia2.rst](runs/pad_ring_topvia2.rst)). No mended layout has a whole sign-off
+run yet: release 2.3's passed lvs and 24 other checks, with slack and routing open on their
+pending rows, and its drc gave no verdict; the other levels' mended GDS have not been read by
+sign-off.
 
 **Not signed off.** No release is signed off: each level's run ends with failures, every one
 listed in [signoff/pending](signoff/pending) with its figure and reason (Open, below).
